@@ -3,7 +3,9 @@ set ::clock_tree_built 1
 open_stage cts {slow fast}
 set reports $build_dir/reports
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_macro_extension 2
 
 # Global routing must end without overflow: detailed routing starts only from a clean guide.

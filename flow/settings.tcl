@@ -60,8 +60,10 @@ set mesh_offset 5.0
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set supply_layers {M8 M9}
-# Global routing overflowed at 0.25 and 0.20 over the line-buffer column B, and was clean at 0.10.
-set route_adjustment 0.10
+# Global routing overflowed at 0.25 and 0.20 over the line-buffer column B. At 0.10 it was clean but
+# filled M2 to two thirds, where detailed routing then spent most of its time, so M2 and M3 keep more
+# of their tracks and the upper layers take the rest.
+set route_adjustments {M2 0.40 M3 0.20 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 set route_thread_count 12
 
 # scan
