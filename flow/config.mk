@@ -18,6 +18,7 @@ export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.li
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(project_dir)/flow/synth_canonicalize.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Every module keeps its hierarchy, so that cells can be counted by unit and wrappers found by name.

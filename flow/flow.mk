@@ -30,7 +30,7 @@ $(flow_build)/$(1).inputs: $(2) flow-force
 endef
 
 # Synthesis reads only the RTL list of design.json, in its order, so the bench's entries leave it alone.
-$(eval $(call stage_inputs,synth,$(rtl_files) $(flow_dir)/config.mk $(flow_dir)/demosaic.sdc,$(synth_dont_use)))
+$(eval $(call stage_inputs,synth,$(rtl_files) $(flow_dir)/config.mk $(flow_dir)/synth_canonicalize.tcl $(flow_dir)/demosaic.sdc,$(synth_dont_use)))
 $(eval $(call stage_inputs,floorplan,$(flow_build)/synth.odb $(flow_dir)/floorplan.tcl $(stage_scripts)))
 $(eval $(call stage_inputs,pdn,$(flow_build)/floorplan.odb $(flow_dir)/pdn.tcl $(stage_scripts)))
 $(eval $(call stage_inputs,scan,$(flow_build)/pdn.odb $(flow_dir)/scan.tcl $(stage_scripts)))

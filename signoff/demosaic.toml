@@ -47,3 +47,7 @@ scheme = "qualified"
 from = ["u_ring_regs.send_q"]
 to = ["u_ring_regs.pending_q"]
 reason = "held configuration, loaded in clk when the synchronized request toggle differs from the acknowledge toggle"
+
+[[retimed]]
+registers = ["u_port_select0.estimate_q", "u_port_select1.estimate_q", "u_port_select0.estimate_address_q", "u_port_select1.estimate_address_q"]
+reason = "synthesis replaces the estimate address bits that never change (the row of the horizontal rays and the column of the vertical ones) by constants"
