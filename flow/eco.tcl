@@ -87,7 +87,9 @@ foreach vt {L R SL} {
 }
 filler_placement $fill_cells
 set_thread_count $route_thread_count
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+# Held to ten iterations, like the route stage, so that the stage always ends with a database.
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 10 -verbose 1
+check_antennas -report_file $reports/eco_antennas.txt
 
 global_connect
 check_placement -verbose
