@@ -69,16 +69,21 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-dict for {name net} $touched {
+puts "eco: [dict size $touched] nets changed"
+global_route -end_incremental
+
+# The router takes a routed database's wires as obstacles and still routes every net again from its
+# guide (run r2: 4.6 million markers and 42 GB within the first iteration), so every signal wire is
+# removed and the guides are kept.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
 
-# fill and detailed routing of the touched nets
+# fill, and detailed routing of every net
 set fill_cells {}
 foreach vt {L R SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
@@ -87,8 +92,8 @@ foreach vt {L R SL} {
 }
 filler_placement $fill_cells
 set_thread_count $route_thread_count
-# Held to ten iterations, like the route stage, so that the stage always ends with a database.
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 10 -verbose 1
+# held to 20 iterations, as in the route stage
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
 check_antennas -report_file $reports/eco_antennas.txt
 
 global_connect
