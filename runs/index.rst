@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the flow on the full-size design (two lanes, eight SRAMs). Slack is setup slack
 at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs and 30 ps of uncertainty, estimated from placement
-parasitics up to the clock tree and from global-route parasitics after it. Hold is at FF with 10 ps of
-uncertainty. The r1 rows are stages of one run.
+parasitics up to the clock tree, from global-route parasitics after it, and from extraction once
+routed. Hold is at FF with 10 ps of uncertainty. Rows of one run name its stages.
 
 =====  ===========  =============  ===========  ==========  ======  ========  =====  =============  ===========================================
 run    RTL          stage reached  WNS (ps)     TNS (ns)    hold    overflow  DRC    area (um2)     decided
@@ -17,6 +17,9 @@ p5     370110f      placement      +3.3         0.0         --      --        --
 r1     370110f      clock tree     +7.7         0.0         +10.7   --        --     23,299         trunk to the registers' centroid
 r1     370110f      global route   -27.2        -0.09       +7.3    0         --     23,356         layer adjustment 0.10
 r1     370110f      detailed       --           --          --      --        (4)    --             M2 crowded; no routed database
+r2     370110f      clock tree     +7.7         0.0         +10.7   --        --     23,299         trunk rule on M6 and M7 only
+r2     370110f      global route   -39.2        -0.27       +5.1    0         --     23,381         M2 0.40, M3 0.20, above 0.05
+r2     370110f      detailed (5)   -146.2       -9.52       +4.5    --        0      23,381         routed clean; whole sign-off run
 =====  ===========  =============  ===========  ==========  ======  ========  =====  =============  ===========================================
 
 (1) Area counts cells, taps and macros after repair, over cores of about 267 x 178 um. p1's database
@@ -25,10 +28,12 @@ was replaced before its area was read.
 current RTL, and the committed flow places so since p5.
 (3) A working copy of the RTL before fbd4a3d, with the front units not yet final.
 (4) 123 router markers after 18 iterations, when the run was stopped (routing.rst).
+(5) Extracted parasitics. r2's netlist is from the synthesis before state encodings were kept.
 
 The RTL is frozen at 370110f: the bench passes all ten runs, coverage of the ten runs is 100% of lines and
-branches, and no run so far calls for an RTL change: the setup miss after global routing goes to the ECO
-stage first. A later RTL change needs a reason from a report, a review or a failing test.
+branches, and no run so far calls for an RTL change: the setup miss of the routed layout goes to the
+ECO stage first. A later RTL change needs a reason from a report, a review or a failing test.
 
 Records: ``trial_synthesis.rst`` (cell counts by unit, lane count), ``placement.rst`` (p1 to p5),
-``routing.rst`` (r1), ``own_checks.rst`` (the project's own sign-off scripts).
+``routing.rst`` (r1), ``routing_r2.rst`` (r2 and its whole sign-off run), ``own_checks.rst`` (the
+project's own sign-off scripts).
