@@ -9,8 +9,8 @@ the Demosaic interface manual.
 Views
 -----
 
-``make views`` writes them under ``build/views`` from the final database. No final database has been
-built yet (see the README), so none of these views has been written or checked.
+``make views`` writes them under ``build/views`` from the final database. The set below was written from
+run r2, whose layout is not signed off (see the README); no top level has read them yet.
 
 =====================  =======================================================================
 file                   contents
@@ -40,7 +40,9 @@ M5 (south edge). The pixel clock and reset pins stand at the southwest corner, w
 clock spine ends.
 
 For static IR drop the block's own analysis feeds the grid over its M9 straps. The drop limit of 3% per
-rail is shared with the levels above, whose drop adds to the block's.
+rail is shared with the levels above, whose drop adds to the block's. On run r2 the block alone drops
+2.96% on VDD (at line-buffer SRAM ``u_lb2``) and 1.91% on VSS, so the top level must feed the M9 straps
+from many points, or the block's grid must be strengthened, before the two can share the limit.
 
 Clock
 -----
@@ -48,7 +50,8 @@ Clock
 ``clk`` is a single pin with no clock divider or mux inside. The block's tree starts at the pin: an SLVT
 trunk to the centroid of the registers, three clock gates and an ungated root there, and one tree under
 each. The top level sees the block's insertion delay as the clock latency of its timing model, and
-should balance its own clock to the block pin against it. ``ring_clk`` is asynchronous to ``clk`` and has
+should balance its own clock to the block pin against it. On run r2 the models give clock-tree paths of
+281 to 374 ps at SS, 225 to 306 ps at TT and 194 to 271 ps at FF. ``ring_clk`` is asynchronous to ``clk`` and has
 its own small tree.
 
 Scan
