@@ -1,6 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] stage.tcl]
 set ::clock_tree_built 1
-open_stage route {slow fast}
+open_stage eco {slow fast}
 set reports $build_dir/reports
 
 global_connect

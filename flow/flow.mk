@@ -39,7 +39,7 @@ $(eval $(call stage_inputs,cts,$(flow_build)/place.odb $(flow_dir)/cts.tcl $(sta
 $(eval $(call stage_inputs,groute,$(flow_build)/cts.odb $(flow_dir)/groute.tcl $(stage_scripts)))
 $(eval $(call stage_inputs,route,$(flow_build)/groute.odb $(flow_dir)/route.tcl $(stage_scripts)))
 $(eval $(call stage_inputs,eco,$(flow_build)/route.odb $(flow_dir)/eco.tcl $(stage_scripts)))
-$(eval $(call stage_inputs,final,$(flow_build)/route.odb $(flow_dir)/final.tcl $(stage_scripts)))
+$(eval $(call stage_inputs,final,$(flow_build)/eco.odb $(flow_dir)/final.tcl $(stage_scripts)))
 
 # synthesis in ORFS, from a clean start each time
 $(flow_build)/synth.odb: $(flow_build)/synth.inputs
