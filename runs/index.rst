@@ -18,8 +18,9 @@ r1     370110f      clock tree     +7.7         0.0         +10.7   --        --
 r1     370110f      global route   -27.2        -0.09       +7.3    0         --     23,356         layer adjustment 0.10
 r1     370110f      detailed       --           --          --      --        (4)    --             M2 crowded; no routed database
 r2     370110f      clock tree     +7.7         0.0         +10.7   --        --     23,299         trunk rule on M6 and M7 only
-r2     370110f      global route   -39.2        -0.27       +5.1    0         --     23,381         M2 0.40, M3 0.20, above 0.05
-r2     370110f      detailed (5)   -146.2       -9.52       +4.5    --        0      23,381         routed clean; whole sign-off run
+r2     370110f      global route   -39.2        -0.27       +5.1    0         --     23,381 (6)     M2 0.40, M3 0.20, above 0.05
+r2     370110f      detailed (5)   -146.2       -9.52       +4.5    --        0      23,381 (6)     routed clean; whole sign-off run
+r2     370110f      ECO (5)        -104.9       -2.34       +9.2    --        0      23,430 (6)     all wires routed again after repair
 =====  ===========  =============  ===========  ==========  ======  ========  =====  =============  ===========================================
 
 (1) Area counts cells, taps and macros after repair, over cores of about 267 x 178 um. p1's database
@@ -29,6 +30,8 @@ current RTL, and the committed flow places so since p5.
 (3) A working copy of the RTL before fbd4a3d, with the front units not yet final.
 (4) 123 router markers after 18 iterations, when the run was stopped (routing.rst).
 (5) Extracted parasitics. r2's netlist is from the synthesis before state encodings were kept.
+(6) The utilization that ``make check-physical`` gives (49.2% routed, 49.3% after the ECO) times the
+47,522 um2 core.
 
 The RTL is frozen at 370110f: the bench passes all ten runs, coverage of the ten runs is 100% of lines and
 branches, and no run so far calls for an RTL change: the setup miss of the routed layout goes to the

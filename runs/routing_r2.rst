@@ -67,13 +67,44 @@ these wire lengths: the repairs before routing sized and buffered for far shorte
 ECO on the routed database
 --------------------------
 
-The ECO stage repaired on the extracted parasitics: 301 buffers in 322 nets for slew, 259 cells resized
-for setup (estimate +5.1 ps after repair, with the changed nets on wire-load estimates), and 265 hold
-buffers; 1,822 nets had changed pins. The router then did not route only those nets. It ran track
-assignment and a first iteration over the whole design with the old wires in place, and reported
-4,643,519 markers at 40% of that iteration, at 41.9 GB, five minutes in. The stage was stopped, and r2's
-final database was written from the routed database without the ECO. The ECO stage now removes every
-signal wire after repair and keeps the guides, so that the router starts as it did in the route stage.
+The ECO stage repairs on the extracted parasitics: 301 buffers in 322 nets for slew, 259 cells resized
+for setup (+5.1 ps on the repair's own estimate, in which changed nets have no parasitics), and 265 hold
+buffers; 1,822 nets have changed pins. Its first run then asked the router for those nets alone. The
+router ran track assignment and a first iteration over the whole design with the old wires in place,
+and reported 4,643,519 markers at 40% of that iteration, at 41.9 GB, five minutes in. That run was
+stopped, and the whole sign-off run below was made on the routed database without the ECO.
+
+The stage now removes every signal wire after the repair and keeps the guides, so that the router
+starts as in the route stage. Its second run reached no markers after 14 iterations (112,372, 44,748,
+43,573, 4,545, 917, 306, 135, 66, 45, 37, 29, 28, 28, 0) in 63 minutes, at a peak of 32.6 GB. On the
+extracted ECO database:
+
+=========================  ==============  ==============
+at SS unless stated        routed          after the ECO
+=========================  ==============  ==============
+setup WNS                  -146.2 ps       -104.9 ps
+setup TNS                  -9.52 ns        -2.34 ns
+endpoints missing setup    283             90
+slew misses (pins)         1,603           295
+hold WNS at FF             +4.5 ps         +9.2 ps
+read ports negative        61 of 124       48 of 124
+clock insertion / skew     393.1 / 84.9    390.3 / 81.8
+utilization                49.2%           49.3%
+=========================  ==============  ==============
+
+The worst paths now start at window entries, whose fanout tree to both lanes' read ports takes four
+buffers and about 580 ps from the entry's output to the select::
+
+    u_raw_window/window_q[370] (SDFHx1)                  356.5   clock arrival
+    u_raw_window/_2899_ (INVx4)           28.8 fF        492.1
+    place23829 (BUFx3)                    19.4 fF        593.8
+    load_slew36589 (BUFx2)                37.4 fF        679.1
+    place23828 (BUFx5)                    49.4 fF        824.0
+    u_read_ports1/place23826 (BUFx3)      34.4 fF       1019.8
+    u_read_ports1/_41636_ (OR3x1)         14.7 fF       1317.8
+    u_read_ports1/gradient_port_q[342]/D                1385.7   capture clock 311.2, slack -104.9 ps
+
+Launch and capture clocks differ by 45 ps against the path. The final stage now takes the ECO database.
 
 Whole sign-off run
 ------------------
@@ -138,5 +169,7 @@ netlist has not been placed or routed.
 Not run
 -------
 
-The ECO stage has not completed on r2. The hand-off views were written from r2's final database; none
-of them has been read back by a top level.
+The whole sign-off run, the GDS and the hand-off views were made from the routed database before the
+ECO. The ECO database was checked only by ``signoff run --only slack,electrical,clocks`` through a
+scratch configuration, and by the project's clock, read-port and utilization scripts. None of the views
+has been read back by a top level.

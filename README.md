@@ -17,12 +17,14 @@ The design is not signed off. Run r2 routed the full-size block with no router m
 `signoff run` on its final database, GDS and netlist passes all items of every check but four: setup misses by
 146.2 ps at SS in the read ports, 1,603 pins exceed the slew limit, clock-pin slew at TT exceeds its
 limit, and the rtl check fails on r2's netlist, which predates the synthesis fix for it. The clock
-insertion delay and skew also miss their targets. The RTL is frozen at 370110f.
+insertion delay and skew also miss their targets. The ECO stage on the routed database then took setup
+to -104.9 ps; that database has not had a whole sign-off run. The RTL is frozen at 370110f.
 
 ## Targets and results
 
 Measured on the commit that each run names (runs/index.rst). "bench" is `signoff run --only bench`,
-"r2 sign-off" the whole `signoff run` on r2's final database (runs/routing_r2.rst). Figures before
+"r2 sign-off" the whole `signoff run` on r2's routed database, and "r2 ECO" the database after r2's
+ECO stage, checked only for slack, electrical rules and clocks (runs/routing_r2.rst). Figures before
 detailed routing are estimates from placement or global-route parasitics. Paths through the SRAMs,
 and power, are estimates, since the SRAMs have typical-only abstract models.
 
@@ -30,10 +32,10 @@ and power, are estimates, since the SRAMs have typical-only abstract models.
 |---|---|---|---|
 | throughput | 2 pixels per cycle | 2.0 | bench, `+test=workload` |
 | latency, last needed pixel to output | at most 15 cycles | 11 | bench, `+test=workload` |
-| pixel clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, no negative slack | -146.2 ps, 283 of 18,299 endpoints (TNS -9.57 ns) | r2 sign-off |
-| hold at SS, TT and FF, 10 ps | no negative slack | +4.5 ps (FF) | r2 sign-off |
-| slew, capacitance | Liberty and SDC limits | 1,603 pins over 320 ps at SS, one pin over capacitance | r2 sign-off |
-| clock insertion delay / skew at SS | 350 ps / 80 ps | 393.1 ps / 84.9 ps | r2, `make check-clock` |
+| pixel clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, no negative slack | -146.2 ps, 283 of 18,299 endpoints (TNS -9.57 ns); -104.9 ps, 90 endpoints (TNS -2.34 ns) after the ECO stage | r2 sign-off; r2 ECO |
+| hold at SS, TT and FF, 10 ps | no negative slack | +4.5 ps (FF); +9.2 ps after the ECO stage | r2 sign-off; r2 ECO |
+| slew, capacitance | Liberty and SDC limits | 1,603 pins over 320 ps at SS, one pin over capacitance; 295 pins over slew after the ECO stage | r2 sign-off; r2 ECO |
+| clock insertion delay / skew at SS | 350 ps / 80 ps | 393.1 ps / 84.9 ps; 390.3 ps / 81.8 ps after the ECO stage | r2, r2 ECO, `make check-clock` |
 | port skew at SS | 50 ps | 34.4 ps | r2 sign-off |
 | utilization | 46% | 46.0% at floorplan, 49.2% routed | p5, r2 `make check-physical` |
 | aspect ratio | about 1.5:1 | 267.08 x 177.93 um, 1.50 | p5 |
@@ -42,7 +44,7 @@ and power, are estimates, since the SRAMs have typical-only abstract models.
 | DRC, LVS | no errors beyond a stock block's | 0 outside the stock classes; LVS clean (traced) | r2 sign-off |
 | static IR drop | 3% per rail | VDD 2.96%, VSS 1.91% | r2 sign-off |
 | power | (reported) | 121.5 mW on the sustained workload at SS | r2 sign-off |
-| read-port report | no negative slack | -146.2 ps, 61 of 124 ports negative | r2, `make check-read-ports` |
+| read-port report | no negative slack | -146.2 ps, 61 of 124 ports negative; -104.9 ps, 48 of 124 after the ECO stage | r2, r2 ECO, `make check-read-ports` |
 | scan shift, every chain | all nine chains shift | 9 of 9 on the final netlist | r2, `make scan-shift` |
 | four-state reset | no control output unknown | pass on the RTL and the final netlist | r2, `make reset-x` |
 | bench mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | r2 sign-off |
@@ -81,12 +83,11 @@ reset simulations), KLayout (GDS and pictures), Python 3 with NumPy, GNU make.
 
 Each miss of a sign-off run stands in signoff/pending with its reason.
 
-- Setup misses by 146.2 ps on r2's extracted layout, against 39.2 ps on the global-route estimate. The
-  worst paths run from port-select address registers and window entries through the read-port selects,
-  over 700 to 980 um of wire, and the same nets carry most of the 1,603 slew misses. The ECO stage
-  (flow/eco.tcl) repairs them on extracted parasitics; its first run on r2 found 322 slew nets and
-  259 setup resizes, but its router started over with the old wires in place and was stopped. The
-  stage now removes every signal wire before routing again and has not completed a run.
+- Setup misses by 146.2 ps on r2's extracted layout, against 39.2 ps on the global-route estimate, and
+  by 104.9 ps after the ECO stage. The worst paths now run from window entries through fanout trees of
+  four buffers (about 580 ps) into the read-port selects of both lanes, and from port-select address
+  registers into the same selects; the same nets carry most of the slew misses. The global-route
+  estimate did not see their wire lengths (700 to 980 um of net on each worst path).
 - Clock insertion is 393.1 ps and skew 84.9 ps at SS on r2, against 350 and 80 ps, and 278 clock pins
   exceed the 60 ps slew limit at TT. The router placed most of the trunk on M4 to M6, single-width, and
   none on M7, since one layer range serves every clock net.
