@@ -86,6 +86,7 @@ setup WNS                  -146.2 ps       -104.9 ps
 setup TNS                  -9.52 ns        -2.34 ns
 endpoints missing setup    283             90
 slew misses (pins)         1,603           295
+clock-pin slew at TT       137.8 ps (278)  131.2 ps (265)
 hold WNS at FF             +4.5 ps         +9.2 ps
 read ports negative        61 of 124       48 of 124
 clock insertion / skew     393.1 / 84.9    390.3 / 81.8
