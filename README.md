@@ -89,8 +89,9 @@ Each miss of a sign-off run stands in signoff/pending with its reason.
   registers into the same selects; the same nets carry most of the slew misses. The global-route
   estimate did not see their wire lengths (700 to 980 um of net on each worst path).
 - Clock insertion is 393.1 ps and skew 84.9 ps at SS on r2 (390.3 and 81.8 ps after the ECO stage),
-  against 350 and 80 ps, and 278 clock pins (265 after the ECO stage) exceed the 60 ps slew limit at TT. The router placed most of the trunk on M4 to M6, single-width, and
-  none on M7, since one layer range serves every clock net.
+  against 350 and 80 ps, and 278 clock pins (265 after the ECO stage) exceed the 60 ps slew limit at
+  TT. The router placed most of the trunk on M4 to M6, single-width, and none on M7, since one layer
+  range serves every clock net.
 - signoff's rtl check fails on r2's netlist. Synthesis now keeps state encodings, and the rtl check
   passes on that netlist's floorplan database, with the constant estimate-address bits declared under
   `[[retimed]]`; that netlist has not been routed.
