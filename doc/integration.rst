@@ -10,7 +10,8 @@ Views
 -----
 
 ``make views`` writes them under ``build/views`` from the final database. The set below was written from
-run r2, whose layout is not signed off (see the README); no top level has read them yet.
+run r2's routed database, before its ECO stage, and is not signed off (see the README). No top level
+has read these views yet.
 
 =====================  =======================================================================
 file                   contents
