@@ -4,6 +4,10 @@ open_stage route {slow fast}
 set block [ord::get_db_block]
 set reports $build_dir/reports
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_macro_extension 2
 
 # parasitics of the routed wires at both corners
 define_process_corner -ext_model_index 0 X
@@ -74,7 +78,8 @@ global_route -end_incremental
 
 # The router takes a routed database's wires as obstacles and still routes every net again from its
 # guide (run r2: 4.6 million markers and 42 GB within the first iteration), so every signal wire is
-# removed and the guides are kept.
+# removed. The incremental router's guides detour round the demand of the untouched nets (r4 at global
+# route: -441 ps against -104 ps from a full route), so the guides are made again by a full route.
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
@@ -82,6 +87,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
+global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt -verbose
 
 # fill, and detailed routing of every net
 set fill_cells {}
