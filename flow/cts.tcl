@@ -112,9 +112,10 @@ for {set index 0} {$index < $stages} {incr index} {
 }
 set trunk_end $driven
 
-# The gates hang on the trunk's end, and a root buffer beside them drives the free registers, so that each of
-# the four trees starts one cell after the trunk.
+# The gates hang on the trunk's end, in SLVT like the clock buffers, and a root buffer beside them drives
+# the free registers, so that each of the four trees starts one cell after the trunk.
 foreach gate $gates {
+  $gate swapMaster [$db findMaster [regsub {_L$} [[$gate getMaster] getName] _SL]]
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $trunk_end
   place_at $gate $end_x $end_y

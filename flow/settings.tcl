@@ -58,7 +58,10 @@ set mesh_offset 5.0
 
 # routing
 set signal_layers {M2 M7}
-set clock_layers {M4 M7}
+# The global router keeps this range for clock nets that drive no register, so the trunk and the
+# upper tree levels take M6 and M7. On r4's tree it moved the latest estimated clock arrival from 468
+# to 402 ps, against M4 to M7.
+set clock_layers {M6 M7}
 set supply_layers {M8 M9}
 # Global routing overflowed at 0.25 and 0.20 over the line-buffer column B. At 0.10 it was clean but
 # filled M2 to two thirds, where detailed routing then spent most of its time, so M2 and M3 keep more
