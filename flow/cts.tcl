@@ -205,6 +205,50 @@ foreach iterm $sram_pins {
   }
   puts [format "%s clock: own buffer beside the pin, fed like %s %.1f um away" [$macro getName] [$best getName] $best_distance]
 }
+
+# The global router routes a clock net with any register on it as a leaf, on the signal layers. The tree
+# builder leaves a few registers on nets that feed leaf buffers, and one such net on r4's tree took 41 fF
+# of M2 to M4 and reached its leaf buffers at 259 ps of slew. Those registers get a buffer of their own,
+# so that every net that feeds the tree stays on M6 and M7.
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict lappend register_pins [[$iterm getNet] getName] $iterm
+  }
+}
+set split_master [$db findMaster [lindex $tree_buffers 0]]
+set split_count 0
+dict for {name iterms} $register_pins {
+  set net [$block findNet $name]
+  set feeds_tree 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || $load in $iterms} continue
+    foreach output [[$load getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+        set feeds_tree 1
+      }
+    }
+  }
+  if {!$feeds_tree} continue
+  set buffer [odb::dbInst_create $block $split_master clkbuf_registers_$split_count]
+  set leaf [odb::dbNet_create $block clknet_registers_$split_count]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [centre_of [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  place_at $buffer [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  incr split_count
+}
+puts "registers taken off tree nets: $split_count buffers"
 detailed_placement
 
 # Mean arrival at the registers of each tree that starts at the trunk's end.
