@@ -36,6 +36,33 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold repair can give up on a few endpoints (RSZ-0064): r5 kept 35 ps misses at global route on scan
+# inputs between leaves of different depth. Each one left gets a buffer at its pin, round by round,
+# where its setup slack allows. The scan enable is constant in both modes and is left alone.
+set hold_buffer BUFx2_ASAP7_75t_L
+set dbu_per_um [$block getDbUnitsPerMicron]
+set data_pins [all_registers -data_pins]
+for {set round 0} {$round < 4} {incr round} {
+  set pins {}
+  foreach pin $data_pins {
+    if {[get_property $pin slack_min] < 0.0 && [get_property $pin slack_max] > 100.0
+        && ![string match */SE [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  puts "hold round $round: [llength $pins] pins buffered"
+  if {[llength $pins] == 0} break
+  set index 0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu_per_um}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu_per_um}]
+    insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location [list $x $y] \
+      -buffer_name hold_eco_${round}_$index -net_name hold_eco_${round}_$index
+    incr index
+  }
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # Cells that the repair left alone are locked, so that legalization moves only new and resized ones.
