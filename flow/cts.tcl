@@ -359,7 +359,11 @@ puts "tree built: [exec cat $reports/cts_wns_before.txt] [exec cat $reports/cts_
 save_stage cts_tree
 
 # repair at the slow corner for setup and the fast corner for hold
+# Electrical repair passes over a net that case analysis holds, so the scan enable's tree is repaired
+# with it free (r5 at global route: 71 SE pins at up to 542 ps of slew).
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # Hold is repaired with scan_en free, so that the scan paths of the shift mode are repaired too.
 unset_case_analysis [get_ports scan_en]
