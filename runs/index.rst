@@ -28,6 +28,10 @@ r4     370110f (7)  placement      +1.8         0.0         --      --        --
 r4     370110f (7)  clock tree     +6.3         0.0         +5.4    --        --     23,986         as r3
 r4     370110f (7)  global route   -441.3       -21.13      -139.1  0         --     24,191         the incremental route's detours
 r4     370110f (7)  global route   -103.6       -1.33       -5.5    0         --     24,191         whole design routed again after repair
+r5     370110f (7)  placement      -3.9         -0.005      --      --        --     23,250         the committed flow from scan (9)
+r5     370110f (7)  clock tree     +1.4         0.0         -31.6   --        --     23,905         tree nets on M6 and M7, registers split off
+r5     370110f (7)  global route   -136.2       -1.03       -35.5   0         --     24,124         as r4
+r5     370110f (7)  detailed (5)   -51.8        --          -24.7   --        0      24,124         routed clean in 74 minutes
 =====  ===========  =============  ===========  ==========  ======  ========  =====  =============  ===========================================
 
 (1) Area counts cells, taps and macros after repair, over cores of about 267 x 178 um. p1's database
@@ -42,11 +46,13 @@ current RTL, and the committed flow places so since p5.
 (7) The synthesis that keeps state encodings. From r3 on, areas sum the cells, taps and macros of each
 stage's database.
 (8) From r3's scan database, whose chains were ordered on a placement at 0.60.
+(9) The flow of d97e614 through detailed routing and the ECO stage of ac595e9 (routing_r5.rst).
 
 The RTL is frozen at 370110f: the bench passes all ten runs, coverage of the ten runs is 100% of lines and
 branches, and no run so far calls for an RTL change: the setup miss of the routed layout goes to the
 ECO stage first. A later RTL change needs a reason from a report, a review or a failing test.
 
 Records: ``trial_synthesis.rst`` (cell counts by unit, lane count), ``placement.rst`` (p1 to p5),
-``routing.rst`` (r1), ``routing_r2.rst`` (r2 and its whole sign-off run), ``routing_r3.rst`` (r3 and
-r4, stopped at global route), ``own_checks.rst`` (the project's own sign-off scripts).
+``routing.rst`` (r1), ``routing_r2.rst`` (r2 and its whole sign-off run), ``routing_r3.rst`` (r3 and r4,
+stopped at global route), ``routing_r5.rst`` (the clock tree's layers and r5), ``own_checks.rst`` (the
+project's own sign-off scripts).
