@@ -19,19 +19,14 @@ report_worst_slack -max -digits 1 > $reports/eco_wns_before.txt
 report_worst_slack -min -digits 1 > $reports/eco_hold_before.txt
 puts "routed: [exec cat $reports/eco_wns_before.txt] [exec cat $reports/eco_hold_before.txt]"
 
-# place and size of every cell and the pin count of every net, to find what the repair touches
+# size of every cell, to find what the repair adds or resizes
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-}
-set pins {}
-foreach net [$block getNets] {
-  dict set pins [$net getName] [llength [$net getITerms]]
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 # repair on the extracted parasitics
 remove_fillers
-global_route -start_incremental
 # Electrical repair passes over a net that case analysis holds, so the scan enable's tree is repaired
 # with it free (r5 at global route: 71 SE pins at up to 542 ps of slew).
 unset_case_analysis [get_ports scan_en]
@@ -74,7 +69,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      && [dict get $before $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -83,29 +78,6 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-
-# A net whose pins moved, changed or were added loses its wires, so that the router connects it again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {![dict exists $pins $name] || [dict get $pins $name] != [llength [$net getITerms]]} {
-    dict set touched $name $net
-  }
-}
-puts "eco: [dict size $touched] nets changed"
-global_route -end_incremental
 
 # The router takes a routed database's wires as obstacles and still routes every net again from its
 # guide (run r2: 4.6 million markers and 42 GB within the first iteration), so every signal wire is
