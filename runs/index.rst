@@ -32,6 +32,7 @@ r5     370110f (7)  placement      -3.9         -0.005      --      --        --
 r5     370110f (7)  clock tree     +1.4         0.0         -31.6   --        --     23,905         tree nets on M6 and M7, registers split off
 r5     370110f (7)  global route   -136.2       -1.03       -35.5   0         --     24,124         as r4
 r5     370110f (7)  detailed (5)   -51.8        --          -24.7   --        0      24,124         routed clean in 74 minutes
+r5     370110f (7)  ECO (5)        -186.4       -2.36       -34.6   0         0      24,163         new routes undo the repair
 =====  ===========  =============  ===========  ==========  ======  ========  =====  =============  ===========================================
 
 (1) Area counts cells, taps and macros after repair, over cores of about 267 x 178 um. p1's database

@@ -86,3 +86,59 @@ the enable for every repair_design (564044c), after r5's tree and global-route s
 Detailed routing took 74 minutes at 12 threads and ended with no violations after nine optimization
 iterations. Extraction at the start of the ECO stage read -51.8 ps of setup and -24.7 ps of hold,
 against r2's -146.2 ps and +4.5 ps.
+
+ECO stage
+---------
+
+The ECO stage repaired on that extraction, then removed every signal wire and routed the whole design
+again from a full global route:
+
+==============================================  ==========  ===========  ==========
+step                                            setup (ps)  TNS (ns)     hold (ps)
+==============================================  ==========  ===========  ==========
+detailed route, extracted                       -51.8                    -24.7
+electrical repair (126 buffers, 11 resized)
+setup repair (24 endpoints, 32 cells resized)   +20.4
+hold repair (358 buffers, RSZ-0064)                                      -27.5 (SE)
+after global and detailed routing, extracted    -186.4      -2.36        -34.6
+==============================================  ==========  ===========  ==========
+
+The repair's figures hold only for the routes that it saw. Legalization moved 524 cells by at most
+11.4 um, global routing again ended without overflow (20 minutes), and detailed routing ended with no
+violations, but every net was routed anew. The worst path after it runs from window entry 316
+through a fanout tree to lane 1's read ports, where a BUFx5 now drives 41.3 fF (181 ps) and a BUFx2
+39.8 fF at 200 ps of slew. Its launch clock arrives at 360.0 ps and its capture clock at 257.8 ps.
+The worst hold path is a scan input inside port select 0, between registers clocked at 200 and 290 ps
+at FF. The hold step left its misses on SE pins of the scan enable, which are constant in both modes,
+and the added pass that buffers the remaining data pins found none before the new routes.
+
+r5's routed database before the ECO stage (-51.8 ps) is the best setup of any run, and the ECO stage
+as written loses it. The stage needs a detailed route that keeps the wires of the nets that the
+repair left alone. The local skew of the tree, about 100 ps between the free tree's window and port
+select registers and the lane trees' read-port registers, costs the read-port paths as much as their
+logic does.
+
+Sign-off run
+------------
+
+``make signoff-record`` ran the whole `signoff run` on r5's final database (runs/signoff.csv):
+
+    SIGNOFF FAIL demosaic (not signed off): 24 passed; failed: rtl; open: slack, clocks, electrical
+
+=========================  ====================================================================
+check                      result
+=========================  ====================================================================
+rtl                        every comparison passes on r5's netlist; the item failed only because
+                           the pending row for r2's netlist was still listed (removed since)
+slack                      setup -186.4 ps at SS (48 of 18,297 endpoints, 2.39 ns); hold
+                           -34.6 ps at FF (43 endpoints), -21.4 ps at TT, -0.3 ps at SS, all on
+                           scan inputs in port select 0
+electrical                 81 pins over 320 ps at SS, 29 at TT, 21 at FF; worst 798.2 ps at a lane
+                           0 read-port select gate; no capacitance miss
+clocks                     clock-pin slew at TT 175.9 ps at 31 of 8,827 pins; port skew 58.0 ps at
+                           SS against 50 ps at one of 443 port registers
+drc, lvs, routing, ir      pass; VDD drop 2.98%, VSS 1.54%; power 125.8 mW at SS
+=========================  ====================================================================
+
+The project's own scripts did not run on r5. Settings of the tree stage changed while r5 ran, so
+``make own-checks`` found the scan stage out of date and began to rebuild the flow, and was stopped.

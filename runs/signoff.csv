@@ -1,16 +1,16 @@
 name,figure,value
 demosaic,bench_latency_cycles,11
 demosaic,bench_pixels_per_cycle,2
-demosaic,cell_area_um2,16166.3
-demosaic,core_area_um2,47522.3
-demosaic,die_area_um2,49463.4
+demosaic,cell_area_um2,16966.8
+demosaic,core_area_um2,47531.9
+demosaic,die_area_um2,49473.2
 demosaic,excepted_endpoints,366
 demosaic,exceptions,7
-demosaic,hold_slack_ns,0.004459
+demosaic,hold_slack_ns,-0.03463
 demosaic,max_delays_ns,30
 demosaic,period_ns,1
-demosaic,power_mw,121.513
-demosaic,setup_slack_ns,-0.146179
-demosaic,synth_cells,123210
-demosaic,timed_endpoints,36794
-demosaic,wire_length_um,2.11884e+06
+demosaic,power_mw,125.76
+demosaic,setup_slack_ns,-0.186443
+demosaic,synth_cells,123399
+demosaic,timed_endpoints,36790
+demosaic,wire_length_um,2.10903e+06

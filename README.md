@@ -8,27 +8,26 @@ differences in a 3x3 window of raw and green samples. Six 256x64 SRAMs hold the 
 256x128 SRAMs the raw and green rows behind the green row. The configuration (stripe width, phases and a
 programmable 6x6 pattern table) is written over a serial ring on its own 100 MHz clock.
 
-<img src="runs/route.png" width="600" alt="routed layout of run r2">
+<img src="runs/route_r5.png" width="600" alt="routed layout of run r5">
 
-Routed layout of run r2 (M6 and M7 shown): the six raw line-buffer SRAMs in two columns on the west,
-the two green-row SRAMs facing each other on the east, the logic between them.
+Routed layout of run r5 (M6 and M7 shown, over the filler cells): the six raw line-buffer SRAMs in
+two columns on the west, the two green-row SRAMs facing each other on the east, the logic between them.
 
-The design is not signed off. Run r2 routed the full-size block with no router markers, and a whole
-`signoff run` on its final database, GDS and netlist passes all items of every check but four: setup misses by
-146.2 ps at SS in the read ports, 1,603 pins exceed the slew limit, clock-pin slew at TT exceeds its
-limit, and the rtl check fails on r2's netlist, which predates the synthesis fix for it. The clock
-insertion delay and skew also miss their targets. The ECO stage on the routed database then took setup
-to -104.9 ps; that database has not had a whole sign-off run. Runs r3 and r4 repeated placement and
-global routing with wire figures fitted to r2's extraction, and were stopped before detailed routing
-because the incremental global route after repair undid it (runs/routing_r3.rst). The flow now places
-at a lower density and routes the whole design again after repair; that flow has not been run from
-synthesis. r2 remains the best routed database. The RTL is frozen at 370110f.
+The design is not signed off. Run r5 took the committed flow from the scan stage to a routed, filled
+database with no router markers, a GDS and the hand-off views, and a whole `signoff run` on it. Its
+routed database read -51.8 ps of setup on extraction, the best of any run, and the ECO stage, which
+routes every net again after repair, left -186.4 ps (runs/routing_r5.rst). The sign-off run on r5's
+final database fails setup, slew and clock-pin slew; the rtl check now passes on r5's netlist. The
+clock insertion delay and skew miss their targets. Since r5 the tree stage splits wide leaves and
+every repair frees the scan enable, and the ECO stage no longer routes incrementally; that flow has
+not been run. The RTL is frozen at 370110f.
 
 ## Targets and results
 
 Measured on the commit that each run names (runs/index.rst). "bench" is `signoff run --only bench`,
-"r2 sign-off" the whole `signoff run` on r2's routed database, and "r2 ECO" the database after r2's
-ECO stage, checked only for slack, electrical rules and clocks (runs/routing_r2.rst). Figures before
+"r5 sign-off" the whole `signoff run` on r5's final database (runs/routing_r5.rst, runs/signoff.csv),
+"r2 sign-off" the same on r2's, and "r2 ECO" the database after r2's ECO stage, checked only for
+slack, electrical rules and clocks (runs/routing_r2.rst). Figures before
 detailed routing are estimates from placement or global-route parasitics. Paths through the SRAMs,
 and power, are estimates, since the SRAMs have typical-only abstract models.
 
@@ -36,25 +35,25 @@ and power, are estimates, since the SRAMs have typical-only abstract models.
 |---|---|---|---|
 | throughput | 2 pixels per cycle | 2.0 | bench, `+test=workload` |
 | latency, last needed pixel to output | at most 15 cycles | 11 | bench, `+test=workload` |
-| pixel clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, no negative slack | -146.2 ps, 283 of 18,299 endpoints (TNS -9.57 ns); -104.9 ps, 90 endpoints (TNS -2.34 ns) after the ECO stage | r2 sign-off; r2 ECO |
-| hold at SS, TT and FF, 10 ps | no negative slack | +4.5 ps (FF); +9.2 ps after the ECO stage | r2 sign-off; r2 ECO |
-| slew, capacitance | Liberty and SDC limits | 1,603 pins over 320 ps at SS, one pin over capacitance; 295 pins over slew after the ECO stage | r2 sign-off; r2 ECO |
-| clock insertion delay / skew at SS | 350 ps / 80 ps | 393.1 ps / 84.9 ps; 390.3 ps / 81.8 ps after the ECO stage | r2, r2 ECO, `make check-clock` |
-| port skew at SS | 50 ps | 34.4 ps | r2 sign-off |
+| pixel clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, no negative slack | -186.4 ps, 48 of 18,297 endpoints (TNS -2.39 ns); -51.8 ps on the routed database before the ECO stage | r5 sign-off; r5 route, flow extraction |
+| hold at SS, TT and FF, 10 ps | no negative slack | -34.6 ps at FF (43 endpoints), -0.3 ps at SS, on scan inputs | r5 sign-off |
+| slew, capacitance | Liberty and SDC limits | 81 pins over 320 ps at SS (29 at TT, 21 at FF), none over capacitance | r5 sign-off |
+| clock insertion delay / skew at SS | 350 ps / 80 ps | 393.1 ps / 84.9 ps; 390.3 ps / 81.8 ps after the ECO stage (not measured on r5) | r2, r2 ECO, `make check-clock` |
+| port skew at SS | 50 ps | 58.0 ps at one of 443 port registers | r5 sign-off |
 | utilization | 46% | 46.0% at floorplan, 49.2% routed | p5, r2 `make check-physical` |
 | aspect ratio | about 1.5:1 | 267.08 x 177.93 um, 1.50 | p5 |
 | SLVT share | at most 35% of cells | 24.0% | r2, `make check-physical` |
-| routing layers | signals to M7, M8/M9 supply | no router markers, no opens or shorts, nothing above M7 | r2 sign-off |
-| DRC, LVS | no errors beyond a stock block's | 0 outside the stock classes; LVS clean (traced) | r2 sign-off |
-| static IR drop | 3% per rail | VDD 2.96%, VSS 1.91% | r2 sign-off |
-| power | (reported) | 121.5 mW on the sustained workload at SS | r2 sign-off |
-| read-port report | no negative slack | -146.2 ps, 61 of 124 ports negative; -104.9 ps, 48 of 124 after the ECO stage | r2, r2 ECO, `make check-read-ports` |
+| routing layers | signals to M7, M8/M9 supply | no router markers, no opens or shorts, nothing above M7 | r5 sign-off |
+| DRC, LVS | no errors beyond a stock block's | 0 outside the stock classes; LVS clean (traced) | r5 sign-off |
+| static IR drop | 3% per rail | VDD 2.98%, VSS 1.54% | r5 sign-off |
+| power | (reported) | 125.8 mW on the sustained workload at SS | r5 sign-off |
+| read-port report | no negative slack | -146.2 ps, 61 of 124 ports negative; -104.9 ps, 48 of 124 after the ECO stage (not measured on r5) | r2, r2 ECO, `make check-read-ports` |
 | scan shift, every chain | all nine chains shift | 9 of 9 on the final netlist | r2, `make scan-shift` |
 | four-state reset | no control output unknown | pass on the RTL and the final netlist | r2, `make reset-x` |
-| bench mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | r2 sign-off |
-| coverage | 90% lines and branches | 100%, 100% | r2 sign-off |
-| RTL against netlist | signoff rtl passes | 258 of 9,027 registers differ on r2's netlist; passes on the current synthesis (not yet routed) | r2 sign-off, runs/routing_r2.rst |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, from r1's pending rows whose checks now pass; open: rtl, slack, electrical, clocks | r2 sign-off |
+| bench mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | r2 sign-off (r5's mutants item passes) |
+| coverage | 90% lines and branches | 100%, 100% | r2 sign-off (r5's coverage item passes) |
+| RTL against netlist | signoff rtl passes | passes on r5's final netlist (the run's rtl item failed only on the stale pending row, since removed) | r5 sign-off |
+| sign-off | SIGNOFF FAIL: 24 checks pass; rtl fails only on its stale pending row (removed since); open: slack, electrical, clocks | r5 sign-off |
 
 ## Use
 
@@ -90,27 +89,24 @@ reset simulations), KLayout (GDS and pictures), Python 3 with NumPy, GNU make.
 
 Each miss of a sign-off run stands in signoff/pending with its reason.
 
-- Setup misses by 146.2 ps on r2's extracted layout, against 39.2 ps on the global-route estimate, and
-  by 104.9 ps after the ECO stage. The worst paths now run from window entries through fanout trees of
-  four buffers (about 580 ps) into the read-port selects of both lanes, and from port-select address
-  registers into the same selects; the same nets carry most of the slew misses. The global-route
-  estimate did not see their wire lengths (700 to 980 um of net on each worst path). The flow now
-  estimates wires with figures fitted to r2's extraction, which the platform's figures undercut by 15
-  to 40%. On r3, repair at global route reached +20 ps, and legalization in the gradient and green
-  units, packed at 97 to 99% of their area, and the incremental route of the changed nets then left
-  -344 ps. r4, placed at a density of 0.50, moved cells at most 10.6 um and still ended at -441 ps.
-  Routing the whole design again after repair, as the stage now does, left -103.6 ps (TNS -1.33 ns)
-  on r4, on the window entries' fanout trees into lane 1's read-port selects.
-- The ECO stage routes its changed nets incrementally before it removes all wires, as the global-route
-  stage did before r4's finding, and has not been run since r2.
-- Clock insertion is 393.1 ps and skew 84.9 ps at SS on r2 (390.3 and 81.8 ps after the ECO stage),
-  against 350 and 80 ps, and 278 clock pins (265 after the ECO stage) exceed the 60 ps slew limit at
-  TT. The router placed most of the trunk on M4 to M6, single-width, and none on M7, since one layer
-  range serves every clock net.
-- signoff's rtl check fails on r2's netlist. Synthesis now keeps state encodings, and the rtl check
-  passes on that netlist's floorplan database, with the constant estimate-address bits declared under
-  `[[retimed]]`; that netlist has not been routed.
-- VDD drop is 2.96% of the 3% limit, with the block fed from its own M9 pins, which leaves the top level
+- Setup misses by 186.4 ps on r5's final database (48 endpoints, TNS 2.39 ns). r5's routed database
+  read -51.8 ps on the flow's extraction, and the ECO stage repaired that to +20.4 ps on its estimate,
+  but its full route of every net gave the read-port fanout nets new, longer routes. The ECO stage
+  needs a detailed route that keeps the wires of untouched nets. On the worst paths the launch clock
+  (window and port-select registers, free tree) arrives about 100 ps after the capture clock (read-port
+  registers, lane trees), since the trees are balanced only by their mean arrivals.
+- Hold misses by 34.6 ps at FF on 43 scan inputs between registers of port select 0 whose leaves
+  arrive 90 ps apart; the ECO stage's pass that buffers such pins found none before the new routes.
+- 81 pins exceed the slew limit at SS on r5, all on read-port select nets after the ECO stage's
+  routes, and one port register's clock is 58.0 ps from the mean against 50 ps.
+- Clock-pin slew at TT reaches 175.9 ps at 31 pins on r5 (278 on r2), on port select 0's leaves. The
+  tree stage now splits leaves wider than 40 um, which on r4's placement left 14 pins over at the
+  global-route estimate; no routed run has that tree yet.
+- Clock insertion was 390.3 ps and skew 81.8 ps on r2 after its ECO stage, against 350 and 80 ps. r5's
+  trunk and upper levels route on M6 and M7, but the project's own scripts did not run on r5: the
+  settings changed after r5's stages, and `make own-checks` began to rebuild the flow and was stopped.
+  The clock, read-port, scan-shift and reset rows of the table are r2's.
+- VDD drop is 2.98% of the 3% limit on r5 (2.96% on r2), with the block fed from its own M9 pins, which leaves the top level
   almost none of the budget.
 - Mutant 20 (a tag flag of frame_control reset to one) survives. Its only effect found is one
   green-valid pulse before any pair of the next frame reaches the green stage; no bench run can see it at
