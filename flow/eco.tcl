@@ -27,6 +27,7 @@ foreach inst [$block getInsts] {
 
 # repair on the extracted parasitics
 remove_fillers
+global_route -start_incremental
 # Electrical repair passes over a net that case analysis holds, so the scan enable's tree is repaired
 # with it free (r5 at global route: 71 SE pins at up to 542 ps of slew).
 unset_case_analysis [get_ports scan_en]
@@ -79,10 +80,14 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The router takes a routed database's wires as obstacles and still routes every net again from its
-# guide (run r2: 4.6 million markers and 42 GB within the first iteration), so every signal wire is
-# removed. The incremental router's guides detour round the demand of the untouched nets (r4 at global
-# route: -441 ps against -104 ps from a full route), so the guides are made again by a full route.
+# Only the changed nets get new guides, and every other net keeps the one that the route stage used. A
+# full global route here gave new paths to the window's fanout nets and took r5 from -51.8 ps before
+# the stage to -186.4 ps after it.
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -verbose
+
+# The router cannot keep the wires in place. Read back from r5's routed database they lost their
+# connections in the first iteration (4.8 million markers, then connectivity errors on most nets), so
+# every signal wire is removed and each net is routed again from its guide.
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
@@ -90,7 +95,6 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt -verbose
 
 # fill, and detailed routing of every net
 set fill_cells {}
@@ -108,3 +112,32 @@ check_antennas -report_file $reports/eco_antennas.txt
 global_connect
 check_placement -verbose
 save_stage eco
+
+# The stage passes on its own database only where the worst miss, setup or hold, is smaller than on
+# the routed database that it started from. Otherwise the routed database goes on unchanged. The
+# database is saved first, since extraction drops the router's patches.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_after.spef
+read_spef -corner slow $build_dir/eco_after.spef
+read_spef -corner fast $build_dir/eco_after.spef
+report_worst_slack -max -digits 1 > $reports/eco_wns_after.txt
+report_worst_slack -min -digits 1 > $reports/eco_hold_after.txt
+puts "after the ECO: [exec cat $reports/eco_wns_after.txt] [exec cat $reports/eco_hold_after.txt]"
+proc worst_miss {setup_report hold_report} {
+  set values {}
+  foreach report [list $setup_report $hold_report] {
+    if {![regexp {worst slack (?:max|min) (-?[0-9.]+)} [exec cat $report] -> value]} {
+      error "no worst slack in $report"
+    }
+    lappend values $value
+  }
+  return [tcl::mathfunc::min {*}$values]
+}
+set routed_miss [worst_miss $reports/eco_wns_before.txt $reports/eco_hold_before.txt]
+set eco_miss [worst_miss $reports/eco_wns_after.txt $reports/eco_hold_after.txt]
+if {$eco_miss > $routed_miss} {
+  puts "ECO kept: worst miss $eco_miss ps against $routed_miss ps routed"
+} else {
+  puts "ECO dropped: worst miss $eco_miss ps against $routed_miss ps routed"
+  file copy -force $build_dir/route.odb $build_dir/eco.odb
+}
