@@ -163,53 +163,6 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $tree_root_buffer -buf_list 
   -sink_clustering_enable -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
   -apply_ndr none -repair_clock_nets
 
-# A leaf wider than the cluster diameter allows is split across its longer side, and the second half gets
-# a buffer of the same size from the same parent. Lane 0's read-port leaves on r4's placement spanned up
-# to 68 um, and their wires on M2 to M4 reached the registers at up to 249 ps of slew.
-set leaf_span [expr {$tree_cluster_diameter + 10.0}]
-set split_leaves 0
-foreach net [$block getNets] {
-  if {![string match clknet_leaf_* [$net getName]]} continue
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {![string match clkload* [[$iterm getInst] getName]]} {
-      lassign [centre_of [$iterm getInst]] x y
-      lappend sinks [list $iterm $x $y]
-    }
-  }
-  if {$driver eq "" || [llength $sinks] < 4} continue
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $leaf_span} continue
-  set sinks [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sinks] / 2}]
-  set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
-  set leaf [odb::dbNet_create $block [$net getName]_split]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-  [$buffer findITerm Y] connect $leaf
-  foreach group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] inst [list $driver $buffer] {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach sink $group {
-      set sum_x [expr {$sum_x + [lindex $sink 1]}]
-      set sum_y [expr {$sum_y + [lindex $sink 2]}]
-      if {$inst eq $buffer} {
-        [lindex $sink 0] disconnect
-        [lindex $sink 0] connect $leaf
-      }
-    }
-    place_at $inst [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-  }
-  incr split_leaves
-}
-puts "leaves split: $split_leaves"
-
 # Each SRAM clock pin gets a leaf buffer of its own beside the pin, driven from the net that feeds the
 # nearest leaf buffer of the free tree, so that the macro's clock arrives with the registers' clocks.
 set leaf_buffers {}
@@ -359,11 +312,7 @@ puts "tree built: [exec cat $reports/cts_wns_before.txt] [exec cat $reports/cts_
 save_stage cts_tree
 
 # repair at the slow corner for setup and the fast corner for hold
-# Electrical repair passes over a net that case analysis holds, so the scan enable's tree is repaired
-# with it free (r5 at global route: 71 SE pins at up to 542 ps of slew).
-unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # Hold is repaired with scan_en free, so that the scan paths of the shift mode are repaired too.
 unset_case_analysis [get_ports scan_en]

@@ -16,11 +16,7 @@ report_worst_slack -min -digits 1 > $reports/groute_hold_before.txt
 puts "routed globally: [exec cat $reports/groute_wns_before.txt] [exec cat $reports/groute_hold_before.txt]"
 
 # repair on the routed estimate
-# Electrical repair passes over a net that case analysis holds, so the scan enable's tree is repaired
-# with it free (r5 at global route: 71 SE pins at up to 542 ps of slew).
-unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
