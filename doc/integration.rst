@@ -9,9 +9,9 @@ the Demosaic interface manual.
 Views
 -----
 
-``make views`` writes them under ``build/views`` from the final database. The set below was written from
-run r2's routed database, before its ECO stage, and is not signed off (see the README). No top level
-has read these views yet.
+``make views`` writes them under ``build/views`` from the final database. The set below was last written
+from run r7's final database, which is not signed off (see the README). No top level has read these
+views yet.
 
 =====================  =======================================================================
 file                   contents

@@ -33,6 +33,9 @@ r5     370110f (7)  clock tree     +1.4         0.0         -31.6   --        --
 r5     370110f (7)  global route   -136.2       -1.03       -35.5   0         --     24,124         as r4
 r5     370110f (7)  detailed (5)   -51.8        --          -24.7   --        0      24,124         routed clean in 74 minutes
 r5     370110f (7)  ECO (5)        -186.4       -2.36       -34.6   0         0      24,163         new routes undo the repair
+r6     370110f (7)  clock tree     +19.2        0.0         -31.5   --        --     (10)           wide leaves split, scan enable repaired
+r6     370110f (7)  global route   -166.5       -9.18       -101.1  0         --     (10)           upper clock nets detoured; stopped
+r7     370110f (7)  ECO (5)        -43.8        -0.12       +9.2    0         0      24,163         r5 routed, unchanged nets keep guides (11)
 =====  ===========  =============  ===========  ==========  ======  ========  =====  =============  ===========================================
 
 (1) Area counts cells, taps and macros after repair, over cores of about 267 x 178 um. p1's database
@@ -48,6 +51,8 @@ current RTL, and the committed flow places so since p5.
 stage's database.
 (8) From r3's scan database, whose chains were ordered on a placement at 0.60.
 (9) The flow of d97e614 through detailed routing and the ECO stage of ac595e9 (routing_r5.rst).
+(10) Not read before the database was replaced by r5's (routing_r6.rst).
+(11) r5's routed database through the ECO stage of ad13bf0 (routing_r6.rst).
 
 The RTL is frozen at 370110f: the bench passes all ten runs, coverage of the ten runs is 100% of lines and
 branches, and no run so far calls for an RTL change: the setup miss of the routed layout goes to the
@@ -55,5 +60,6 @@ ECO stage first. A later RTL change needs a reason from a report, a review or a 
 
 Records: ``trial_synthesis.rst`` (cell counts by unit, lane count), ``placement.rst`` (p1 to p5),
 ``routing.rst`` (r1), ``routing_r2.rst`` (r2 and its whole sign-off run), ``routing_r3.rst`` (r3 and r4,
-stopped at global route), ``routing_r5.rst`` (the clock tree's layers and r5), ``own_checks.rst`` (the
+stopped at global route), ``routing_r5.rst`` (the clock tree's layers and r5), ``routing_r6.rst`` (r6, stopped at detailed
+routing, and the ECO stage on r5's routed database, r7), ``own_checks.rst`` (the
 project's own sign-off scripts).

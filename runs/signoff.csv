@@ -6,11 +6,11 @@ demosaic,core_area_um2,47531.9
 demosaic,die_area_um2,49473.2
 demosaic,excepted_endpoints,366
 demosaic,exceptions,7
-demosaic,hold_slack_ns,-0.03463
+demosaic,hold_slack_ns,0.009243
 demosaic,max_delays_ns,30
 demosaic,period_ns,1
-demosaic,power_mw,125.76
-demosaic,setup_slack_ns,-0.186443
+demosaic,power_mw,125.628
+demosaic,setup_slack_ns,-0.043795
 demosaic,synth_cells,123399
 demosaic,timed_endpoints,36790
-demosaic,wire_length_um,2.10903e+06
+demosaic,wire_length_um,2.10228e+06
