@@ -341,14 +341,19 @@ Placement puts the raw window beside the input register in column A's gap, and t
 units and the second pass east of it, so the registers' centroid lies at about (167, 71) um, east of the
 window. The tree is therefore centred there rather than on the window.
 
-A trunk of three SLVT ``BUFx24`` buffers, with double width and double spacing on M6 and M7, runs
-north from the pin and then east to that centroid. The two lane gates and the pipeline gate stand at the trunk's end,
+A trunk of three SLVT ``BUFx24`` buffers, with wide wires and double spacing on M6 and M7, runs
+north from the pin and then east to that centroid. The wires are three times the minimum width rather
+than twice, because ASAP7 forbids an M6 or M7 width that is an even multiple of the minimum. The two lane gates and the pipeline gate stand at the trunk's end,
 beside a root buffer that drives the ungated registers, so that each of the four trees starts one cell
 after the trunk. The tree builder then builds each tree from SLVT buffers, in clusters of up to 30 sinks
 within 60 um. A gate whose tree arrives earlier than the latest tree by a buffer delay or more gets delay
 buffers ahead of it. The SRAM clock pins are disconnected while the trees are built, so that the tree
 builder does not put them on a macro tree of their own. Each then gets a leaf buffer of its own beside
 the pin, fed from the net that feeds the nearest leaf buffer of the ungated tree.
+
+The scan enable is buffered after the tree, so that no net drives more than 16 SE pins or spreads
+over more than 24 um of half-perimeter. Larger nets are split by position into groups, each behind a
+buffer at its centre.
 
 Scan chains are stitched by location, eight strips of ``clk`` flip-flops from west to east and one chain
 of the ``ring_clk`` flip-flops, none of which ends on a synchronizer's first stage.

@@ -133,14 +133,17 @@ foreach iterm $free_sinks {
 puts [format "trunk: %d buffers over %.1f um, %d gates and %d free registers at its end" $stages $length \
   [llength $gates] [llength $free_sinks]]
 
-# Double width and spacing on the trunk, on M6 and M7 only: the double-width wires on M4 and M5 broke
-# those layers' rectangle-only rule where they met vias.
+# Wide wires and double spacing on the trunk, on M6 and M7 only: wide wires on M4 and M5 broke those
+# layers' rectangle-only rule where they met vias. M6 and M7 forbid a width that is an even multiple of
+# the minimum (M6.W.3, M7.W.3), and r7's double-width trunk drew that error at its wire ends, so the
+# trunk takes three times the minimum width.
 set tech [ord::get_db_tech]
+set trunk_width_factor 3
 set widths {}
 set spacings {}
 foreach name {M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths $name [um [expr {2 * [$layer getWidth]}]]
+  lappend widths $name [um [expr {$trunk_width_factor * [$layer getWidth]}]]
   lappend spacings $name [um [expr {2 * [$layer getSpacing]}]]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
@@ -310,6 +313,62 @@ report_worst_slack -max -digits 1 > $reports/cts_wns_before.txt
 report_worst_slack -min -digits 1 > $reports/cts_hold_before.txt
 puts "tree built: [exec cat $reports/cts_wns_before.txt] [exec cat $reports/cts_hold_before.txt]"
 save_stage cts_tree
+
+# The scan enable reaches the registers through nets of up to 30 SE pins. On r7's routes the far pins of
+# one such net saw 356 ps of slew at SS where the repair's estimate saw less than the limit, since the
+# net's 29 fF of wire ran on the thin lower layers. A net whose SE pins spread wider than
+# scan_enable_span or number more than scan_enable_group is split by position, and each group gets a
+# buffer of its own at its centre.
+proc position_groups {sinks span size} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {($width + $height <= $span && [llength $sinks] <= $size) || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set sinks [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  return [concat [position_groups [lrange $sinks 0 [expr {$half - 1}]] $span $size] \
+    [position_groups [lrange $sinks $half end] $span $size]]
+}
+
+set enable_pins {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  lassign [centre_of $inst] x y
+  dict lappend enable_pins [[$iterm getNet] getName] [list $iterm $x $y]
+}
+set scan_enable_span 24.0
+set scan_enable_group 16
+set enable_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set enable_count 0
+dict for {name sinks} $enable_pins {
+  set groups [position_groups $sinks $scan_enable_span $scan_enable_group]
+  if {[llength $groups] < 2} continue
+  set net [$block findNet $name]
+  foreach group $groups {
+    set buffer [odb::dbInst_create $block $enable_master scan_enable_buffer_$enable_count]
+    set leaf [odb::dbNet_create $block scan_enable_$enable_count]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $group {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $leaf
+    }
+    place_at $buffer [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    incr enable_count
+  }
+}
+puts "scan enable: [dict size $enable_pins] nets to SE pins, $enable_count group buffers"
+detailed_placement
+estimate_parasitics -placement
 
 # repair at the slow corner for setup and the fast corner for hold
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

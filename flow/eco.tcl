@@ -28,6 +28,63 @@ foreach inst [$block getInsts] {
 # repair on the extracted parasitics
 remove_fillers
 global_route -start_incremental
+
+# The tree stage balances the gated trees on estimated wires. Each gated tree whose extracted mean
+# arrival is early against the latest tree's mean gets more delay buffers ahead of its gate, as far as
+# its latest register stays within the latest arrival of every other tree, so that the earliest
+# registers move up and the insertion delay stays. On r7 the pipeline tree's mean was 31 ps early and
+# its registers set the skew, and the routed chains added 13 to 15 ps a buffer at SS.
+set eco_delay_ps 15.0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set roots [list clk_free]
+foreach gate $gates {
+  lappend roots [[[$gate findITerm GCLK] getNet] getName]
+}
+set arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set net [get_full_name [get_nets -of_objects $pin]]
+  foreach root $roots {
+    if {[string match *_$root $net] || $net eq $root} {
+      dict lappend arrivals $root [get_property $pin arrival_max_rise]
+    }
+  }
+}
+set latest_mean 0.0
+dict for {root values} $arrivals {
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict set means $root $mean
+  dict set maxima $root [tcl::mathfunc::max {*}$values]
+  set latest_mean [expr {max($latest_mean, $mean)}]
+}
+set delay_master [[ord::get_db] findMaster $delay_buffer]
+foreach gate $gates {
+  set root [[[$gate findITerm GCLK] getNet] getName]
+  set others [tcl::mathfunc::max {*}[dict values [dict remove $maxima $root]]]
+  set by_mean [expr {($latest_mean - [dict get $means $root]) / $eco_delay_ps}]
+  set by_latest [expr {($others - [dict get $maxima $root]) / $eco_delay_ps}]
+  set count [expr {max(0, int(floor(min($by_mean, $by_latest))))}]
+  puts [format "%s: mean %.1f ps against %.1f ps, latest %.1f ps against %.1f ps, %d delay buffers" $root \
+    [dict get $means $root] $latest_mean [dict get $maxima $root] $others $count]
+  set location [$gate getLocation]
+  for {set index 0} {$index < $count} {incr index} {
+    set clock_pin [$gate findITerm CLK]
+    set driver_net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $delay_master clk_delay_buffer_${root}_eco_$index]
+    set net [odb::dbNet_create $block clk_delay_${root}_eco_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+  }
+}
 # Electrical repair passes over a net that case analysis holds, so the scan enable's tree is repaired
 # with it free (r5 at global route: 71 SE pins at up to 542 ps of slew).
 unset_case_analysis [get_ports scan_en]
