@@ -8,55 +8,52 @@ differences in a 3x3 window of raw and green samples. Six 256x64 SRAMs hold the 
 256x128 SRAMs the raw and green rows behind the green row. The configuration (stripe width, phases and a
 programmable 6x6 pattern table) is written over a serial ring on its own 100 MHz clock.
 
-<img src="runs/route_r7.png" width="600" alt="routed layout of run r7">
+<img src="runs/route_r8.png" width="600" alt="routed layout of run r8">
 
-Routed layout of run r7 (M6 and M7 shown, over the filler cells): the six raw line-buffer SRAMs in
+Routed layout of run r8 (M6 and M7 shown, over the filler cells): the six raw line-buffer SRAMs in
 two columns on the west, the two green-row SRAMs facing each other on the east, the logic between them.
 
-The design is not signed off. Run r7 is run r5's routed database taken through the rewritten ECO
-stage, which keeps the route stage's guides for every net that its repair leaves alone, and through a
-whole `signoff run` and the project's own scripts (runs/routing_r6.rst). Setup misses by 43.8 ps at
-20 endpoints, against 186.4 ps after r5's own ECO stage, and hold passes at every corner. The sign-off
-run also fails 13 slew limits, 14 clock-pin slews at TT and 6 DRC markers at the clock trunk's buffers,
-and the clock insertion delay and skew miss their targets by 23.7 and 3.0 ps. Run r6, with split
-clock leaves, was stopped at detailed routing, and the tree and global-route stages are r5's again.
-The RTL is frozen at 370110f.
+The design is not signed off. Run r8 is the committed flow of f117d74 from the clock tree on r5's
+placement, through detailed routing, the ECO stage, a whole `signoff run` and the project's own
+scripts (runs/routing_r8.rst). Setup misses by 9.9 ps at 3 of 18,297 endpoints on the sign-off
+extraction (+3.7 ps on the flow's own), and hold passes at every corner. The run also fails 10 slew
+limits at SS and 5 clock-pin slews at TT (60.8 ps against 60), and the clock insertion delay is
+351.7 ps against 350 ps. Clock skew, the read-port report, DRC, LVS and IR drop pass. The RTL is
+frozen at 370110f.
 
 ## Targets and results
 
 Measured on the commit that each run names (runs/index.rst). "bench" is `signoff run --only bench`,
-"r7 sign-off" the whole `signoff run` on r7's final database (runs/routing_r6.rst, runs/signoff.csv),
-"r7 own" the project's own scripts on the same database, "r5 sign-off" the whole run on r5's
-(runs/routing_r5.rst),
-"r2 sign-off" the same on r2's, and "r2 ECO" the database after r2's ECO stage, checked only for
-slack, electrical rules and clocks (runs/routing_r2.rst). Figures before
-detailed routing are estimates from placement or global-route parasitics. Paths through the SRAMs,
-and power, are estimates, since the SRAMs have typical-only abstract models.
+"r8 sign-off" the whole `signoff run` on r8's final database (runs/routing_r8.rst, runs/signoff.csv),
+"r8 own" the project's own scripts on the same database, and "p5" the placement run that fixed the
+floorplan (runs/placement.rst). Figures before detailed routing are estimates from placement or
+global-route parasitics. Paths through the SRAMs, and power, are estimates, since the SRAMs have
+typical-only abstract models.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 2 pixels per cycle | 2.0 | bench, `+test=workload` |
 | latency, last needed pixel to output | at most 15 cycles | 11 | bench, `+test=workload` |
-| pixel clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, no negative slack | -43.8 ps, 20 of 18,297 endpoints (0.19 ns in all) | r7 sign-off |
-| hold at SS, TT and FF, 10 ps | no negative slack | +9.2 ps worst over SS, TT and FF | r7 sign-off |
-| slew, capacitance | Liberty and SDC limits | 13 pins over 320 ps at SS (12 at TT, 13 at FF), scan-enable pins of lane 1's read ports; none over capacitance | r7 sign-off |
-| clock-pin slew at TT | 60 ps | 116.1 ps at 14 of 8,827 pins | r7 sign-off |
-| clock insertion delay / skew at SS | 350 ps / 80 ps | 373.7 ps / 83.0 ps | r7 own, `make check-clock` |
-| port skew at SS | 50 ps | met at all 443 port registers | r7 sign-off |
-| utilization | 46% | 46.0% at floorplan, 50.8% routed | p5, r7 own `make check-physical` |
+| pixel clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, no negative slack | -9.9 ps, 3 of 18,297 endpoints (0.019 ns in all), from `rgb_out_ready` to the output queue | r8 sign-off |
+| hold at SS, TT and FF, 10 ps | no negative slack | met at SS, TT and FF | r8 sign-off |
+| slew, capacitance | Liberty and SDC limits | 10 pins over 320 ps at SS (worst 345.1 ps), none at TT or FF; none over capacitance | r8 sign-off |
+| clock-pin slew at TT | 60 ps | 60.8 ps at 5 of 8,827 pins | r8 sign-off |
+| clock insertion delay / skew at SS | 350 ps / 80 ps | 351.7 ps / 59.2 ps | r8 own, `make check-clock` |
+| port skew at SS | 50 ps | 17.8 ps, all 443 port registers | r8 sign-off |
+| utilization | 46% | 46.0% at floorplan, 51.0% routed | p5, r8 own `make check-physical` |
 | aspect ratio | about 1.5:1 | 267.08 x 177.93 um, 1.50 | p5 |
-| SLVT share | at most 35% of cells | 23.8% | r7 own, `make check-physical` |
-| routing layers | signals to M7, M8/M9 supply | no router markers, no opens or shorts, nothing above M7 | r7 sign-off |
-| DRC, LVS | no errors beyond a stock block's | 6 markers of M6.W.3 at two clock trunk buffers in the 107 windows drawn, none of other rules outside the stock classes; LVS clean (traced) | r7 sign-off |
-| static IR drop | 3% per rail | VDD 2.98%, VSS 1.54% | r7 sign-off |
-| power | (reported) | 125.6 mW on the sustained workload at SS | r7 sign-off |
-| read-port report | no negative slack | -43.8 ps, 6 of 124 ports negative, 94 to 812 um of net on each port's worst path from a window entry | r7 own, `make check-read-ports` |
-| scan shift, every chain | all nine chains shift | 9 of 9 on the final netlist | r7 own, `make scan-shift` |
-| four-state reset | no control output unknown | pass on the RTL and the final netlist | r7 own, `make reset-x` |
-| bench mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | r2 sign-off (r7's mutants item passes) |
-| coverage | 90% lines and branches | 100%, 100% | r2 sign-off (r7's coverage item passes) |
-| RTL against netlist | signoff rtl passes | passes on r7's final netlist | r7 sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; drc fails (6 markers, now listed); open: slack, electrical, clocks | r7 sign-off |
+| SLVT share | at most 35% of cells | 23.7% | r8 own, `make check-physical` |
+| routing layers | signals to M7, M8/M9 supply | no router markers, no opens or shorts, nothing above M7 | r8 sign-off |
+| DRC, LVS | no errors beyond a stock block's | no marker outside the 17 rules that stock blocks break, in the 107 windows drawn; LVS clean (traced) | r8 sign-off |
+| static IR drop | 3% per rail | VDD 2.98%, VSS 1.55% | r8 sign-off |
+| power | (reported) | 125.7 mW on the sustained workload at SS | r8 sign-off |
+| read-port report | no negative slack | +3.7 ps worst, 0 of 124 ports negative | r8 own, `make check-read-ports` |
+| scan shift, every chain | all nine chains shift | 9 of 9 on the final netlist | r8 own, `make scan-shift` |
+| four-state reset | no control output unknown | pass on the RTL and the final netlist | r8 own, `make reset-x` |
+| bench mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | r8 sign-off |
+| coverage | 90% lines and branches | 100%, 100% | r8 sign-off |
+| RTL against netlist | signoff rtl passes | passes on r8's final netlist | r8 sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; drc failed only on its stale pending row (now removed); open: slack, electrical, clocks | r8 sign-off |
 
 ## Use
 
@@ -93,30 +90,30 @@ reset simulations), KLayout (GDS and pictures), Python 3 with NumPy, GNU make.
 
 Each miss of a sign-off run stands in signoff/pending with its reason.
 
-- Setup misses by 43.8 ps on r7's final database (20 endpoints, 0.19 ns in all), on paths from lane
-  1's port-select address and window-entry registers into the read-port selects. On the worst path the
-  launch clock (free tree) arrives 40 ps after the capture clock (lane tree), since the trees are
-  balanced only by their mean arrivals, and an AO22x1 of the select decode drives 14.8 fF at 238 ps of
-  slew.
-- 13 pins exceed the slew limit at SS, the scan-enable pins of lane 1's read-port registers under one
-  buffer and one wire buffer, and 14 clock pins of lane 0's read-port leaves exceed 60 ps at TT
-  (116.1 ps). Splitting wide leaves (run r6) was stopped with the run: its global route detoured upper
-  clock nets of the free tree on M6 and M7 in the west third (150 ps of wire on a 40 um connection).
-- DRC: 6 markers of M6.W.3 at the output pins of two clock trunk buffers, where the trunk's
-  double-width rule on M6 meets the pin. The deck ran on 107 of 532 windows, so others may have them
-  too. The trunk rule needs a width that is not an even multiple of the minimum.
-- Clock insertion is 373.7 ps and skew 83.0 ps at SS on r7, against 350 and 80 ps.
+- Setup misses by 9.9 ps at SS on r8's final database (3 endpoints, 0.019 ns in all), all from
+  `rgb_out_ready` through the output queue's advance fanout (24, 34 and 33 loads) to its output
+  registers. The port's 400 ps input delay counts from a clock arrival of 320 ps, and the path then
+  takes 513 ps. The flow's own extraction read +3.7 ps on the same database.
+- 10 pins exceed the slew limit at SS (none at TT or FF), worst 345.1 ps: seven select-gate inputs of
+  lane 0's read ports on a net that the ECO stage's setup repair gave to a cloned NOR2x1, one more
+  select input, and the test-enable pins of the two lane clock gates, which the scan-enable groups of
+  the tree stage leave out.
+- 5 clock pins exceed 60 ps of slew at TT (worst 60.8 ps, a green-interpolation register of lane 0).
+- Clock insertion is 351.7 ps at SS on r8 against 350 ps, at 18 registers of lane 1's gradient unit
+  and read ports. Skew is 59.2 ps, so the whole tree may move up to 20 ps earlier.
+- Splitting wide clock leaves (r8b) cut the clock pins over 60 ps at TT from 70 to 2 on the
+  global-route estimate, but left setup 86 ps worse at global route, and was not routed.
 - The ECO stage cannot keep the wires of the nets that its repair leaves alone: the router broke
   their connections when it read them back (runs/routing_r6.rst). It routes every net again from the
-  route stage's guides, which took 70 minutes on r7.
-- VDD drop is 2.98% of the 3% limit on r7 and r5 (2.96% on r2), with the block fed from its own M9 pins, which leaves the top level
-  almost none of the budget.
+  route stage's guides, which took 95 minutes on r8.
+- VDD drop is 2.98% of the 3% limit on r8, with the block fed from its own M9 pins, which leaves the
+  top level almost none of the budget.
 - Mutant 20 (a tag flag of frame_control reset to one) survives. Its only effect found is one
   green-valid pulse before any pair of the next frame reaches the green stage; no bench run can see it at
   the ports, and no proof of that was made.
 - The block synthesizes to about 124,000 cells against an early estimate of 48,000 placed cells,
   because the read ports and port select serve any legal pattern table (runs/trial_synthesis.rst).
-- CI takes about an hour (a dry run of .ci/run from a clean clone of 3ace084: 61 minutes, passing,
-  with the design placed at -3.9 ps and 48.9% utilization): placement with repair runs beside the
-  bench, mutants and coverage. The placement stage alone takes about 50 minutes, against the aim of
-  20 for all of CI.
+- CI takes about 70 minutes (4,206 s on 4079921, passing): placement runs beside the bench, mutants and
+  coverage. Timing-driven global placement alone took 2,728 s at 8 threads beside two other runs, and
+  the repair and detailed placement after it 214 s, so CI cannot reach its aim of 20 minutes while it
+  places the design in timing mode.
