@@ -35,7 +35,7 @@ typical-only abstract models.
 | throughput | 2 pixels per cycle | 2.0 | bench, `+test=workload` |
 | latency, last needed pixel to output | at most 15 cycles | 11 | bench, `+test=workload` |
 | pixel clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, no negative slack | -9.9 ps, 3 of 18,297 endpoints (0.019 ns in all), from `rgb_out_ready` to the output queue | r8 sign-off |
-| hold at SS, TT and FF, 10 ps | no negative slack | met at SS, TT and FF | r8 sign-off |
+| hold at SS, TT and FF, 10 ps | no negative slack | +3.7 ps worst over SS, TT and FF | r8 sign-off |
 | slew, capacitance | Liberty and SDC limits | 10 pins over 320 ps at SS (worst 345.1 ps), none at TT or FF; none over capacitance | r8 sign-off |
 | clock-pin slew at TT | 60 ps | 60.8 ps at 5 of 8,827 pins | r8 sign-off |
 | clock insertion delay / skew at SS | 350 ps / 80 ps | 351.7 ps / 59.2 ps | r8 own, `make check-clock` |
@@ -53,7 +53,7 @@ typical-only abstract models.
 | bench mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | r8 sign-off |
 | coverage | 90% lines and branches | 100%, 100% | r8 sign-off |
 | RTL against netlist | signoff rtl passes | passes on r8's final netlist | r8 sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; drc failed only on its stale pending row (now removed); open: slack, electrical, clocks | r8 sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; drc failed only on its stale pending row, and passes alone (`--only drc`) with the row removed; open: slack, electrical, clocks | r8 sign-off |
 
 ## Use
 
