@@ -99,7 +99,7 @@ the flow's: setup misses by 9.9 ps where the flow read +3.7 ps.
     SIGNOFF FAIL demosaic (not signed off): 24 passed; failed: drc; open: slack, clocks, electrical
 
 drc failed only because its pending row, written for r7's M6.W.3 markers, had nothing left under it.
-With the row removed, ``signoff run --only drc`` on the same database passed (3 of 3 items, the same
+With the row removed, ``signoff run --only drc`` on the same database passed (3 of 3 items, again on
 107 windows), so the whole run's verdict would be SIGNOFF OPEN.
 
 =========================  ====================================================================
