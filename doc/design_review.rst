@@ -113,3 +113,26 @@ Second review
      - Held for the plan. The lane count is fixed at two by the throughput requirement, and the trial
        synthesis is used to reduce cells in the read ports and port select.
      - ``workload`` (pixels per cycle); trial synthesis record
+
+Changes after the reviews
+-------------------------
+
+The plan's clock trunk changed after the reviews, when the first routed layout was checked. The change was
+not reviewed again by reviewers outside the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - medium
+     - The plan's trunk on M6 and M7 at twice the minimum width fails the kit's width rules (M6.W.3 and
+       M7.W.3), which forbid a width that is an even multiple of the minimum on those layers.
+     - The trunk is three times the minimum width, with twice the minimum spacing. Its wires have a
+       lower resistance than at twice the width, and the insertion delay budget is unchanged.
+     - Run r8 (DRC clean), clock insertion check

@@ -343,13 +343,19 @@ window. The tree is therefore centred there rather than on the window.
 
 A trunk of three SLVT ``BUFx24`` buffers, with wide wires and double spacing on M6 and M7, runs
 north from the pin and then east to that centroid. The wires are three times the minimum width rather
-than twice, because ASAP7 forbids an M6 or M7 width that is an even multiple of the minimum. The two lane gates and the pipeline gate stand at the trunk's end,
-beside a root buffer that drives the ungated registers, so that each of the four trees starts one cell
+than twice, because ASAP7 forbids an M6 or M7 width that is an even multiple of the minimum. The two
+lane gates and the pipeline gate stand at the trunk's end, beside a root buffer that drives the ungated registers, so that each of the four trees starts one cell
 after the trunk. The tree builder then builds each tree from SLVT buffers, in clusters of up to 30 sinks
 within 60 um. A gate whose tree arrives earlier than the latest tree by a buffer delay or more gets delay
 buffers ahead of it. The SRAM clock pins are disconnected while the trees are built, so that the tree
 builder does not put them on a macro tree of their own. Each then gets a leaf buffer of its own beside
 the pin, fed from the net that feeds the nearest leaf buffer of the ungated tree.
+
+The tree is corrected once more on the routed database, from extracted parasitics. The gated trees are
+balanced again with delay buffers ahead of their gates. A buffer one level above the leaves that stands
+more than 15 um from the centre of its leaves is moved there, since the tree builder leaves these buffers
+at its branch points. A leaf whose slowest clock edge at SS is over 50 ps is split at the widest gap
+between its registers, and the far group gets a buffer of its own.
 
 The scan enable is buffered after the tree, so that no net drives more than 16 SE pins or spreads
 over more than 24 um of half-perimeter. Larger nets are split by position into groups, each behind a

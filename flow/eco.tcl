@@ -1,8 +1,22 @@
 source [file join [file dirname [file normalize [info script]]] stage.tcl]
 set ::clock_tree_built 1
-open_stage route {slow fast}
+
+# The port budgets count from the register nearest the mean clock arrival, chosen when the SDC is read.
+# Read before the parasitics, it was a register 17 ps early on the extracted wires, and r8's flow read
+# +3.7 ps on rgb_out_ready where sign-off read -9.9 ps. The SDC is read after the extraction.
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach library [set ${corner}_libraries] {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $build_dir/route.odb
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+source $flow_dir/layer_rc.tcl
 set block [ord::get_db_block]
 set reports $build_dir/reports
+set dbu_per_um [$block getDbUnitsPerMicron]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -15,6 +29,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_before.spef
 read_spef -corner slow $build_dir/eco_before.spef
 read_spef -corner fast $build_dir/eco_before.spef
+read_constraints
 report_worst_slack -max -digits 1 > $reports/eco_wns_before.txt
 report_worst_slack -min -digits 1 > $reports/eco_hold_before.txt
 puts "routed: [exec cat $reports/eco_wns_before.txt] [exec cat $reports/eco_hold_before.txt]"
@@ -85,20 +100,143 @@ foreach gate $gates {
     $buffer setPlacementStatus PLACED
   }
 }
+
+# leaf buffers and the slowest clock edge at their registers, on the extracted wires
+set leaf_buffers {}
+set leaf_slews {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      dict set leaf_buffers [[$iterm getInst] getName] 1
+      set slew [get_property $pin slew_max]
+      if {![dict exists $leaf_slews [$net getName]] || $slew > [dict get $leaf_slews [$net getName]]} {
+        dict set leaf_slews [$net getName] $slew
+      }
+    }
+  }
+}
+
+# The tree stage leaves the buffers one level above the leaves at its branch points, up to 78 um from
+# the leaves that they drive. On r8 those wires set the latest arrival (lane 1, 351.7 ps against 350 ps
+# at SS). Each such buffer more than 15 um from the centre of its leaves is moved there, so that one
+# wire reaches it and short ones fan out.
+set centre_distance 15.0
+set moved {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[dict exists $leaf_buffers [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    } else {
+      set xs {}
+      break
+    }
+  }
+  if {$driver eq "" || [llength $xs] < 2 || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [$driver getLocation] driver_x driver_y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu_per_um)}]
+  if {$distance < $centre_distance} continue
+  puts [format "%s moved %.1f um to the centre of its %d leaves" [$driver getName] $distance [llength $xs]]
+  $driver setLocation $x $y
+  dict set moved [$driver getName] 1
+}
+
+# A leaf whose slowest clock edge is over 50 ps at SS is split in two at the widest gap between its
+# registers along its longer side, and the group farther from its buffer gets a buffer of its own at
+# its centre. On r8 the worst leaf (65 ps at SS, 60.8 ps at TT against 60 ps) reached a group of
+# registers 40 um from its buffer.
+set split_slew 50.0
+set split_index 0
+dict for {name slew} $leaf_slews {
+  if {$slew <= $split_slew} continue
+  set net [$block findNet $name]
+  set driver ""
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    set gap [expr {[lindex $points $index $axis] - [lindex $points [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set groups [list [lrange $points 0 [expr {$cut - 1}]] [lrange $points $cut end]]
+  set box [$driver getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set farthest -1
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set far_group $group
+      set far_x $x
+      set far_y $y
+    }
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_eco_$split_index]
+  set split_net [odb::dbNet_create $block clknet_split_eco_$split_index]
+  $split_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $split_net
+  foreach point $far_group {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  $buffer setLocation $far_x $far_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: %.1f ps, %d of %d registers moved to clkbuf_split_eco_%d, %.1f um away" $name $slew \
+    [llength $far_group] [llength $points] $split_index [expr {$farthest / double($dbu_per_um)}]]
+  incr split_index
+}
+
 # Electrical repair passes over a net that case analysis holds, so the scan enable's tree is repaired
 # with it free (r5 at global route: 71 SE pins at up to 542 ps of slew).
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# On r8 a cloned NOR2x1 took seven select inputs of a read port to 345 ps of slew, so gates are not
+# cloned, and the electrical repair runs again after the timing repair. Hold buffers keep the setup
+# margin too, since r8's went onto the stem of rgb_out_ready, the one path that then missed setup.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Hold repair can give up on a few endpoints (RSZ-0064): r5 kept 35 ps misses at global route on scan
 # inputs between leaves of different depth. Each one left gets a buffer at its pin, round by round,
 # where its setup slack allows. The scan enable is constant in both modes and is left alone.
 set hold_buffer BUFx2_ASAP7_75t_L
-set dbu_per_um [$block getDbUnitsPerMicron]
 set data_pins [all_registers -data_pins]
 for {set round 0} {$round < 4} {incr round} {
   set pins {}
@@ -126,7 +264,7 @@ set_case_analysis 0 [get_ports scan_en]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && ![dict exists $moved $name]
       && [dict get $before $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

@@ -1,13 +1,22 @@
 source [file join [file dirname [file normalize [info script]]] stage.tcl]
 set ::clock_tree_built 1
-open_stage eco {slow fast}
+
+# The SDC is read after the extracted parasitics, so that the port budgets count from the register that
+# is nearest the mean clock arrival on the routed wires.
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach library [set ${corner}_libraries] {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $build_dir/eco.odb
+source $platform_dir/setRC.tcl
 set reports $build_dir/reports
 
 global_connect
 check_placement -verbose
 check_macros
 check_supplies
-check_constraints
 
 # Views are written before extraction, which drops the router's patches.
 save_stage final
@@ -21,6 +30,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef -corner slow $build_dir/final.spef
 read_spef -corner fast $build_dir/final.spef
+read_constraints
+check_constraints
 report_worst_slack -max -digits 1 > $reports/final_wns.txt
 report_tns -max -digits 1 > $reports/final_tns.txt
 report_worst_slack -min -digits 1 > $reports/final_hold.txt
