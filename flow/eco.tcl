@@ -101,55 +101,18 @@ foreach gate $gates {
   }
 }
 
-# leaf buffers and the slowest clock edge at their registers, on the extracted wires
-set leaf_buffers {}
+# the slowest clock edge of each leaf, on the extracted wires
 set leaf_slews {}
 foreach pin [all_registers -clock clk -clock_pins] {
   set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      dict set leaf_buffers [[$iterm getInst] getName] 1
       set slew [get_property $pin slew_max]
       if {![dict exists $leaf_slews [$net getName]] || $slew > [dict get $leaf_slews [$net getName]]} {
         dict set leaf_slews [$net getName] $slew
       }
     }
   }
-}
-
-# The tree stage leaves the buffers one level above the leaves at its branch points, up to 78 um from
-# the leaves that they drive. On r8 those wires set the latest arrival (lane 1, 351.7 ps against 350 ps
-# at SS). Each such buffer more than 15 um from the centre of its leaves is moved there, so that one
-# wire reaches it and short ones fan out.
-set centre_distance 15.0
-set moved {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      set driver $inst
-    } elseif {[dict exists $leaf_buffers [$inst getName]]} {
-      lassign [$inst getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    } else {
-      set xs {}
-      break
-    }
-  }
-  if {$driver eq "" || [llength $xs] < 2 || ![string match BUF* [[$driver getMaster] getName]]} continue
-  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  lassign [$driver getLocation] driver_x driver_y
-  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu_per_um)}]
-  if {$distance < $centre_distance} continue
-  puts [format "%s moved %.1f um to the centre of its %d leaves" [$driver getName] $distance [llength $xs]]
-  $driver setLocation $x $y
-  dict set moved [$driver getName] 1
 }
 
 # A leaf whose slowest clock edge is over 50 ps at SS is split in two at the widest gap between its
@@ -226,11 +189,36 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # On r8 a cloned NOR2x1 took seven select inputs of a read port to 345 ps of slew, so gates are not
-# cloned, and the electrical repair runs again after the timing repair. Hold buffers keep the setup
-# margin too, since r8's went onto the stem of rgb_out_ready, the one path that then missed setup.
+# cloned, and the electrical repair runs again after the timing repair.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# Hold repair puts its buffers where the short paths join the long ones. On r8 and r9 one of them went
+# onto the stem of rgb_out_ready, and the long paths behind it then missed setup by 9.9 and 28.7 ps,
+# although the repair's own view kept the margin. A new hold buffer on the net of an input port, or with
+# less setup slack than the margin, is taken out again, and the round below buffers the hold misses
+# that this leaves at their own pins.
+set removed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] || ![string match hold* $name]} continue
+  set on_port [expr {[llength [[[$inst findITerm A] getNet] getBTerms]] > 0}]
+  if {$on_port || [get_property [get_pins $name/Y] slack_max] < $setup_margin} {
+    lappend removed $name
+  }
+}
+puts "hold buffers under the setup margin: [llength $removed]"
+if {[llength $removed] > 0} {
+  remove_buffers [get_cells $removed]
+}
+set left 0
+foreach name $removed {
+  if {[$block findInst $name] ne "NULL"} {
+    incr left
+  }
+}
+puts "hold buffers taken out: [expr {[llength $removed] - $left}], left: $left"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Hold repair can give up on a few endpoints (RSZ-0064): r5 kept 35 ps misses at global route on scan
@@ -264,7 +252,7 @@ set_case_analysis 0 [get_ports scan_en]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && ![dict exists $moved $name]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
       && [dict get $before $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
