@@ -194,17 +194,18 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_clon
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
-# Hold repair puts its buffers where the short paths join the long ones. On r8 and r9 one of them went
-# onto the stem of rgb_out_ready, and the long paths behind it then missed setup by 9.9 and 28.7 ps,
-# although the repair's own view kept the margin. A new hold buffer on the net of an input port, or with
-# less setup slack than the margin, is taken out again, and the round below buffers the hold misses
-# that this leaves at their own pins.
+# Hold repair puts its buffers where the short paths join the long ones. Global-route repair put two
+# onto the stem of rgb_out_ready, and the long paths behind them missed setup by 9.9 ps on r8 and
+# 28.7 ps on r9. A hold buffer on the net of an input port, and a new one anywhere, that leaves less
+# setup slack than the margin is taken out, and the round below buffers the hold misses that this
+# leaves at their own pins.
 set removed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] || ![string match hold* $name]} continue
+  if {![string match hold* $name]} continue
   set on_port [expr {[llength [[[$inst findITerm A] getNet] getBTerms]] > 0}]
-  if {$on_port || [get_property [get_pins $name/Y] slack_max] < $setup_margin} {
+  if {!$on_port && [dict exists $before $name]} continue
+  if {[get_property [get_pins $name/Y] slack_max] < $setup_margin} {
     lappend removed $name
   }
 }
