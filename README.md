@@ -15,8 +15,8 @@ two columns on the west, the two green-row SRAMs facing each other on the east, 
 
 The design is not signed off. Run r8 is the committed flow of f117d74 from the clock tree on r5's
 placement, through detailed routing, the ECO stage, a whole `signoff run` and the project's own
-scripts (runs/routing_r8.rst). Setup misses by 9.9 ps at 3 of 18,297 endpoints on the sign-off
-extraction (+3.7 ps on the flow's own), and hold passes at every corner. The run also fails 10 slew
+scripts (runs/routing_r8.rst). Setup misses by 9.9 ps at 3 of 18,297 endpoints, and hold passes
+at every corner. The run also fails 10 slew
 limits at SS and 5 clock-pin slews at TT (60.8 ps against 60), and the clock insertion delay is
 351.7 ps against 350 ps. Clock skew, the read-port report, DRC, LVS and IR drop pass. The RTL is
 frozen at 370110f.
@@ -93,7 +93,12 @@ Each miss of a sign-off run stands in signoff/pending with its reason.
 - Setup misses by 9.9 ps at SS on r8's final database (3 endpoints, 0.019 ns in all), all from
   `rgb_out_ready` through the output queue's advance fanout (24, 34 and 33 loads) to its output
   registers. The port's 400 ps input delay counts from a clock arrival of 320 ps, and the path then
-  takes 513 ps. The flow's own extraction read +3.7 ps on the same database.
+  takes 513 ps, 63 ps of it in two hold buffers on the port's stem that the global-route stage's
+  repair inserted. The flow read +3.7 ps on the same database because it read the SDC before the
+  parasitics, so the port budgets counted from a register 16.5 ps early. Read after them, as the ECO
+  and final stages now do, it gives -9.2 ps (runs/routing_r9.rst). The ECO stage now takes out a
+  hold buffer on an input port's net that leaves less setup slack than the margin; no run has used
+  that rule yet.
 - 10 pins exceed the slew limit at SS (none at TT or FF), worst 345.1 ps: seven select-gate inputs of
   lane 0's read ports on a net that the ECO stage's setup repair gave to a cloned NOR2x1, one more
   select input, and the test-enable pins of the two lane clock gates, which the scan-enable groups of
@@ -102,7 +107,11 @@ Each miss of a sign-off run stands in signoff/pending with its reason.
 - Clock insertion is 351.7 ps at SS on r8 against 350 ps, at 18 registers of lane 1's gradient unit
   and read ports. Skew is 59.2 ps, so the whole tree may move up to 20 ps earlier.
 - Splitting wide clock leaves (r8b) cut the clock pins over 60 ps at TT from 70 to 2 on the
-  global-route estimate, but left setup 86 ps worse at global route, and was not routed.
+  global-route estimate, but left setup 86 ps worse at global route, and was not routed. Splitting
+  only the 10 leaves over 50 ps at SS on the routed database, in the ECO stage (r9), brought the
+  slowest clock pin at TT to 52.7 ps on the flow's extraction. Moving the buffers above the leaves
+  in the same stage (r9) made the insertion delay 365.2 ps and left 100 hold misses, and was taken
+  out again.
 - The ECO stage cannot keep the wires of the nets that its repair leaves alone: the router broke
   their connections when it read them back (runs/routing_r6.rst). It routes every net again from the
   route stage's guides, which took 95 minutes on r8.
