@@ -1,5 +1,5 @@
-Run r9: clock corrections and repair in the ECO stage
-=====================================================
+Runs r9 and r10: clock corrections and repair in the ECO stage
+===============================================================
 
 r9 takes r8's routed database through the ECO stage of 6149c33 and the final stage. It was not taken
 to a whole sign-off run, because the flow's own extraction and the project's clock check already
@@ -78,4 +78,38 @@ keeps the SDC order, the repair without cloning and the electrical repair after 
 any new hold buffer on the net of an input port or with less setup slack than the margin, leaving the
 hold miss to a buffer at its own pin (run r10).
 
-Not done: no whole sign-off run on r9.
+Run r10
+-------
+
+r10 takes r8's routed database through the ECO stage of 8747631: r9's stage without the moves. Its
+repair ran as r9's (96 slew misses and 94 buffers, 62 setup endpoints and 48 cells resized, 443 hold
+endpoints and 498 hold buffers), and the new rule took out no hold buffer, since both on the stem of
+``rgb_out_ready`` came from the global-route stage. Detailed routing stopped at its limit of 20
+iterations with one marker left (113,490, 44,977, 44,841, 4,705, 1,058, 344, 164, 85, 38, 37, 11, 11,
+then 1 for nine iterations), an M3 spacing between ``u_read_ports1/_14289_`` and VSS at (78.1, 129.6) um.
+
+    after the ECO: worst slack max -1.2 worst slack min -9.5
+    ECO kept: worst miss -9.5 ps against -125.6 ps routed
+
+=======================================  ======================  ======================
+item (flow extraction, SS setup, FF)     r9                      r10
+=======================================  ======================  ======================
+setup                                    -28.7 ps                -1.2 ps
+hold                                     -22.8 ps                -9.5 ps
+clock insertion / skew at SS             365.2 / 74.0 ps         365.0 / 71.8 ps
+slowest clock pin at TT                  52.7 ps                 52.2 ps
+read ports                               -5.1 ps, 1 negative     +6.5 ps, 0 negative
+router markers                           0                       1
+=======================================  ======================  ======================
+
+The insertion delay is the same as r9's, at the same register, so the splits, not the moves, made it.
+At TT the latest leaf is ``clknet_leaf_59_lane_clk_0``, whose parent net
+(``clknet_3_1__leaf_lane_clk_0``) also feeds the split leaves 57 and 58, from which only 3 and 1
+registers went to new buffers 38.2 and 36.7 um away. Each new buffer hangs on the parent's net by a
+wire of about that length, and leaf 59's latest register moved from 271.8 ps on r8 to 295.3 ps at
+TT. A split is worth its load on the parent only for a large group, and its buffer should not lengthen
+the parent's net. r10's database was not taken to the final stage or to a
+sign-off run, and the ECO stage is run again from r8's routed database with the rule of 5a0c624.
+
+Not done: no whole sign-off run on r9 or r10. r10's ECO log was overwritten when the stage was started
+again by mistake and stopped at once; the figures above were read from it during the run.

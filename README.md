@@ -18,8 +18,9 @@ placement, through detailed routing, the ECO stage, a whole `signoff run` and th
 scripts (runs/routing_r8.rst). Setup misses by 9.9 ps at 3 of 18,297 endpoints, and hold passes
 at every corner. The run also fails 10 slew
 limits at SS and 5 clock-pin slews at TT (60.8 ps against 60), and the clock insertion delay is
-351.7 ps against 350 ps. Clock skew, the read-port report, DRC, LVS and IR drop pass. The RTL is
-frozen at 370110f.
+351.7 ps against 350 ps. Clock skew, the read-port report, DRC, LVS and IR drop pass. Runs r9 and
+r10 changed only the ECO stage on r8's routed database and were not taken to sign-off
+(runs/routing_r9.rst). The RTL is frozen at 370110f.
 
 ## Targets and results
 
@@ -109,9 +110,12 @@ Each miss of a sign-off run stands in signoff/pending with its reason.
 - Splitting wide clock leaves (r8b) cut the clock pins over 60 ps at TT from 70 to 2 on the
   global-route estimate, but left setup 86 ps worse at global route, and was not routed. Splitting
   only the 10 leaves over 50 ps at SS on the routed database, in the ECO stage (r9), brought the
-  slowest clock pin at TT to 52.7 ps on the flow's extraction. Moving the buffers above the leaves
-  in the same stage (r9) made the insertion delay 365.2 ps and left 100 hold misses, and was taken
-  out again.
+  slowest clock pin at TT to 52.7 ps on the flow's extraction, but r10 showed that these splits made
+  the insertion delay 365.0 ps: groups of 1 to 3 registers got buffers on long wires from the
+  parents' nets, and the parents' other leaves came later. Moving the buffers above the leaves in the
+  same stage (r9) also left 100 hold misses and was taken out again. The ECO stage at 5a0c624 still
+  splits these leaves, so its next run needs the split limited to large groups first
+  (runs/routing_r9.rst).
 - The ECO stage cannot keep the wires of the nets that its repair leaves alone: the router broke
   their connections when it read them back (runs/routing_r6.rst). It routes every net again from the
   route stage's guides, which took 95 minutes on r8.
