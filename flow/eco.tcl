@@ -120,6 +120,9 @@ foreach pin [all_registers -clock clk -clock_pins] {
 # its centre. On r8 the worst leaf (65 ps at SS, 60.8 ps at TT against 60 ps) reached a group of
 # registers 40 um from its buffer.
 set split_slew 50.0
+# On r10 far groups of 1 to 3 registers got buffers on long wires from their parents' nets, which made
+# a parent's other leaves about 24 ps later at TT, so a smaller group stays on its leaf.
+set split_group 5
 set split_index 0
 dict for {name slew} $leaf_slews {
   if {$slew <= $split_slew} continue
@@ -165,6 +168,7 @@ dict for {name slew} $leaf_slews {
       set far_y $y
     }
   }
+  if {[llength $far_group] < $split_group} continue
   set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_eco_$split_index]
   set split_net [odb::dbNet_create $block clknet_split_eco_$split_index]
   $split_net setSigType CLOCK

@@ -113,9 +113,9 @@ Each miss of a sign-off run stands in signoff/pending with its reason.
   slowest clock pin at TT to 52.7 ps on the flow's extraction, but r10 showed that these splits made
   the insertion delay 365.0 ps: groups of 1 to 3 registers got buffers on long wires from the
   parents' nets, and the parents' other leaves came later. Moving the buffers above the leaves in the
-  same stage (r9) also left 100 hold misses and was taken out again. The ECO stage at 5a0c624 still
-  splits these leaves, so its next run needs the split limited to large groups first
-  (runs/routing_r9.rst).
+  same stage (r9) also left 100 hold misses and was taken out again. The ECO stage now splits a leaf
+  only where the far group holds at least 5 registers, which keeps r10's four largest splits; no run
+  has used that limit yet (runs/routing_r9.rst).
 - The ECO stage cannot keep the wires of the nets that its repair leaves alone: the router broke
   their connections when it read them back (runs/routing_r6.rst). It routes every net again from the
   route stage's guides, which took 95 minutes on r8.
