@@ -353,8 +353,8 @@ the pin, fed from the net that feeds the nearest leaf buffer of the ungated tree
 
 The tree is corrected once more on the routed database, from extracted parasitics. The gated trees are
 balanced again with delay buffers ahead of their gates, and a leaf whose slowest clock edge at SS is
-over 50 ps is split at the widest gap between its registers, where the far group gets a buffer of its
-own.
+over 50 ps is split at the widest gap between its registers, where a far group of at least five
+registers gets a buffer of its own.
 
 The scan enable is buffered after the tree, so that no net drives more than 16 SE pins or spreads
 over more than 24 um of half-perimeter. Larger nets are split by position into groups, each behind a

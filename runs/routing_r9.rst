@@ -109,7 +109,8 @@ registers went to new buffers 38.2 and 36.7 um away. Each new buffer hangs on th
 wire of about that length, and leaf 59's latest register moved from 271.8 ps on r8 to 295.3 ps at
 TT. A split is worth its load on the parent only for a large group, and its buffer should not lengthen
 the parent's net. r10's database was not taken to the final stage or to a
-sign-off run, and the ECO stage is run again from r8's routed database with the rule of 5a0c624.
+sign-off run, and the next ECO run starts again from r8's routed database, with the rules of 5a0c624 (hold
+buffers on an input port's net) and 7792011 (no split for a group under 5 registers).
 
 Not done: no whole sign-off run on r9 or r10. r10's ECO log was overwritten when the stage was started
 again by mistake and stopped at once; the figures above were read from it during the run.
