@@ -98,8 +98,9 @@ Each miss of a sign-off run stands in signoff/pending with its reason.
   repair inserted. The flow read +3.7 ps on the same database because it read the SDC before the
   parasitics, so the port budgets counted from a register 16.5 ps early. Read after them, as the ECO
   and final stages now do, it gives -9.2 ps (runs/routing_r9.rst). The ECO stage now takes out a
-  hold buffer on an input port's net that leaves less setup slack than the margin; no run has used
-  that rule yet.
+  hold buffer on an input port's net that leaves less setup slack than the margin, but on r8's
+  routed database, run up to detailed routing, it took out none: after setup repair the stage's own
+  view kept 20 ps there, and only the routed wires lose it.
 - 10 pins exceed the slew limit at SS (none at TT or FF), worst 345.1 ps: seven select-gate inputs of
   lane 0's read ports on a net that the ECO stage's setup repair gave to a cloned NOR2x1, one more
   select input, and the test-enable pins of the two lane clock gates, which the scan-enable groups of
@@ -114,8 +115,9 @@ Each miss of a sign-off run stands in signoff/pending with its reason.
   the insertion delay 365.0 ps: groups of 1 to 3 registers got buffers on long wires from the
   parents' nets, and the parents' other leaves came later. Moving the buffers above the leaves in the
   same stage (r9) also left 100 hold misses and was taken out again. The ECO stage now splits a leaf
-  only where the far group holds at least 5 registers, which keeps r10's four largest splits; no run
-  has used that limit yet (runs/routing_r9.rst).
+  only where the far group holds at least 5 registers, which keeps r10's four largest splits (the
+  same run up to detailed routing made exactly those four); no routed run has used that limit yet
+  (runs/routing_r9.rst).
 - The ECO stage cannot keep the wires of the nets that its repair leaves alone: the router broke
   their connections when it read them back (runs/routing_r6.rst). It routes every net again from the
   route stage's guides, which took 95 minutes on r8.
