@@ -351,8 +351,9 @@ buffers ahead of it. The SRAM clock pins are disconnected while the trees are bu
 builder does not put them on a macro tree of their own. Each then gets a leaf buffer of its own beside
 the pin, fed from the net that feeds the nearest leaf buffer of the ungated tree.
 
-The tree is corrected once more on the routed database, from extracted parasitics. The gated trees are
-balanced again with delay buffers ahead of their gates, and a leaf whose slowest clock edge at SS is
+The tree is corrected once more on the routed database, from extracted parasitics. Each clock gate
+takes the size that gives the earliest latest arrival, the gated trees are balanced again with delay
+buffers ahead of their gates, and a leaf whose slowest clock edge at SS is
 over 50 ps is split at the widest gap between its registers, where a far group of at least five
 registers gets a buffer of its own.
 

@@ -40,9 +40,89 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Electrical repair leaves a load at the end of a long branch over the slew limit while its driver's own
+# slew passes. On r8 and r10 a select input of lane 0's read ports, 45 um from its placement buffer,
+# reached 332 and 351 ps at SS against the Liberty limit of 320 ps. Such loads are found here on the
+# extracted wires, and each one whose net the repair leaves alone gets a repeater halfway to its driver.
+set far_load_slew 280.0
+set far_loads {}
+unset_case_analysis [get_ports scan_en]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $far_load_slew} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  dict set far_loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] \
+    [list [$net getName] [llength [$net getITerms]]]
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "loads over $far_load_slew ps on the extracted wires: [dict size $far_loads]"
+
 # repair on the extracted parasitics
 remove_fillers
 global_route -start_incremental
+
+# Global-route repair put two hold buffers at the head of rgb_out_ready's stem, where every path behind
+# them kept its hold slack without them: on r8 they took 24.5 ps at FF against 55.7 ps of hold slack,
+# and 62.7 ps at SS on the paths that missed setup by 9.9 ps. Where the setup slack behind an input
+# port's stem is under the margin, each hold buffer at its head is taken out while the hold slack
+# behind the chain, less the chain's delay at the fast corner, stays above the margin. The hold repair
+# below mends any miss that this leaves.
+# remove_buffers made the incremental global route stop (GRT-0703) on the joined net, so a buffer is
+# taken out by moving its loads to its input net.
+proc splice_out {block name} {
+  set inst [$block findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {[llength [$output_net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+set stem_buffers {}
+foreach port [get_ports -filter "direction == input"] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set chain {}
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![string match hold* [[[lindex $loads 0] getInst] getName]]} break
+    set inst [[lindex $loads 0] getInst]
+    lappend chain [$inst getName]
+    set net [[$inst findITerm Y] getNet]
+  }
+  if {[llength $chain] == 0} continue
+  if {[get_property [get_pins [lindex $chain end]/Y] slack_max] >= $setup_margin} continue
+  set slack [get_property [get_pins [lindex $chain end]/Y] slack_min]
+  set delay 0.0
+  foreach name $chain {
+    set step 0.0
+    foreach edge {rise fall} {
+      set step [expr {max($step, [get_property [get_pins $name/Y] arrival_min_$edge]
+        - [get_property [get_pins $name/A] arrival_min_$edge])}]
+    }
+    set delay [expr {$delay + $step}]
+    if {$slack - $delay < $hold_margin} break
+    lappend stem_buffers $name
+  }
+  puts [format "%s: %d hold buffers at the head of the stem, %.1f ps of hold slack behind them" \
+    [get_full_name $port] [llength $chain] $slack]
+}
+puts "stem hold buffers taken out: [llength $stem_buffers] ([join $stem_buffers])"
+foreach name $stem_buffers {
+  splice_out $block $name
+}
 
 # The tree stage balances the gated trees on estimated wires. Each gated tree whose extracted mean
 # arrival is early against the latest tree's mean gets more delay buffers ahead of its gate, as far as
@@ -56,6 +136,41 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
+# The latest gated tree sets the insertion delay, and on r8 lane 1 reached 351.7 ps at SS against
+# 350 ps. Each clock gate takes the size that gives the earliest latest arrival over every register
+# and SRAM clock pin. A resized cell keeps its nets, so the extracted parasitics stay valid.
+set clock_pins [all_registers -clock clk -clock_pins]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend clock_pins [get_pins [$inst getName]/clk]
+  }
+}
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+set gate_masters {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4DC_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL
+  ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+foreach gate $gates {
+  set name [$gate getName]
+  set kept [[$gate getMaster] getName]
+  set start [latest_arrival $clock_pins]
+  set best $start
+  foreach master $gate_masters {
+    replace_cell $name $master
+    set latest [latest_arrival $clock_pins]
+    if {$latest < $best - 0.5} {
+      set best $latest
+      set kept $master
+    }
+  }
+  replace_cell $name $kept
+  puts [format "%s: %s, latest clock arrival %.1f ps, %.1f ps before" $name $kept $best $start]
+}
+
 set roots [list clk_free]
 foreach gate $gates {
   lappend roots [[[$gate findITerm GCLK] getNet] getName]
@@ -214,8 +329,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "hold buffers under the setup margin: [llength $removed]"
-if {[llength $removed] > 0} {
-  remove_buffers [get_cells $removed]
+foreach name $removed {
+  splice_out $block $name
 }
 set left 0
 foreach name $removed {
@@ -225,6 +340,40 @@ foreach name $removed {
 }
 puts "hold buffers taken out: [expr {[llength $removed] - $left}], left: $left"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# A net with more than three such loads is short of drive, not of a repeater, and stays with the repair.
+set per_net {}
+dict for {load recorded} $far_loads {
+  dict incr per_net [lindex $recorded 0]
+}
+set repeater BUFx4f_ASAP7_75t_L
+set index 0
+dict for {load recorded} $far_loads {
+  if {[dict get $per_net [lindex $recorded 0]] > 3} continue
+  lassign $load inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} continue
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  if {[list [$net getName] [llength [$net getITerms]]] ne $recorded} continue
+  set driver ""
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver $candidate
+    }
+  }
+  if {$driver eq ""} continue
+  set load_box [$iterm getBBox]
+  set driver_box [$driver getBBox]
+  set x [expr {([$load_box xMin] + [$load_box xMax] + [$driver_box xMin] + [$driver_box xMax]) / 4.0 / $dbu_per_um}]
+  set y [expr {([$load_box yMin] + [$load_box yMax] + [$driver_box yMin] + [$driver_box yMax]) / 4.0 / $dbu_per_um}]
+  insert_buffer -buffer_cell $repeater -load_pins [get_pins $inst_name/$pin_name] -location [list $x $y] \
+    -buffer_name repeater_eco_$index -net_name repeater_eco_$index
+  puts [format "%s/%s: repeater_eco_%d at (%.1f, %.1f) um" $inst_name $pin_name $index $x $y]
+  incr index
+}
+puts "far loads given a repeater: $index"
 
 # Hold repair can give up on a few endpoints (RSZ-0064): r5 kept 35 ps misses at global route on scan
 # inputs between leaves of different depth. Each one left gets a buffer at its pin, round by round,
@@ -293,8 +442,8 @@ foreach vt {L R SL} {
 }
 filler_placement $fill_cells
 set_thread_count $route_thread_count
-# held to 20 iterations, as in the route stage
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+# held to 30 iterations: r10 kept one spacing marker after 20
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
 check_antennas -report_file $reports/eco_antennas.txt
 
 global_connect

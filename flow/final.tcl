@@ -2,7 +2,8 @@ source [file join [file dirname [file normalize [info script]]] stage.tcl]
 set ::clock_tree_built 1
 
 # The SDC is read after the extracted parasitics, so that the port budgets count from the register that
-# is nearest the mean clock arrival on the routed wires.
+# is nearest the mean clock arrival on the routed wires. The parasitics are then read again, since the
+# timer takes the SDC's port loads only from the next read.
 define_corners slow fast
 foreach corner {slow fast} {
   foreach library [set ${corner}_libraries] {
@@ -31,6 +32,8 @@ write_spef $build_dir/final.spef
 read_spef -corner slow $build_dir/final.spef
 read_spef -corner fast $build_dir/final.spef
 read_constraints
+read_spef -corner slow $build_dir/final.spef
+read_spef -corner fast $build_dir/final.spef
 check_constraints
 report_worst_slack -max -digits 1 > $reports/final_wns.txt
 report_tns -max -digits 1 > $reports/final_tns.txt
