@@ -44,6 +44,7 @@ r8b    370110f (7)  clock tree     +20.3        0.0         -30.9   --        --
 r8b    370110f (7)  global route   -263.1       -5.01       -56.9   0         --     24,247         worse than r8; not routed
 r9     370110f (7)  ECO (5)        -28.7        -0.15       -22.8   0         0      24,256         tree changed after extraction (13)
 r10    370110f (7)  ECO (5)        -1.2         --          -9.5    0         1      24,256         splits only; insertion 365.0 ps (14)
+r11    370110f (7)  ECO (5)        +9.0         0.0         +2.3    0         0      24,256         setup, hold met; 5 slew misses (15)
 =====  ===========  =============  ===========  ==========  ======  ========  =====  =============  ===========================================
 
 (1) Area counts cells, taps and macros after repair, over cores of about 267 x 178 um. p1's database
@@ -67,6 +68,8 @@ before the SPEF. Read after it, the same database gives -9.2 ps (routing_r9.rst)
 leaves split; not taken to a whole sign-off run (routing_r9.rst).
 (14) r8's routed database through the ECO stage of 8747631, the splits without the moves; figures of the
 ECO stage's own extraction, not taken to the final stage (routing_r9.rst).
+(15) r8's routed database through the ECO stage of 184fbe8, the final stage and a whole sign-off run
+(routing_r11.rst). The clock insertion delay is 356.3 ps.
 
 The RTL is frozen at 370110f: the bench passes all ten runs, coverage of the ten runs is 100% of lines and
 branches, and no run so far calls for an RTL change: the setup miss of the routed layout goes to the
@@ -75,5 +78,5 @@ ECO stage first. A later RTL change needs a reason from a report, a review or a 
 Records: ``trial_synthesis.rst`` (cell counts by unit, lane count), ``placement.rst`` (p1 to p5),
 ``routing.rst`` (r1), ``routing_r2.rst`` (r2 and its whole sign-off run), ``routing_r3.rst`` (r3 and r4,
 stopped at global route), ``routing_r5.rst`` (the clock tree's layers and r5), ``routing_r6.rst`` (r6, stopped at detailed
-routing, and the ECO stage on r5's routed database, r7), ``routing_r8.rst`` (r8 and r8b), ``routing_r9.rst`` (r9 and r10), ``own_checks.rst`` (the
+routing, and the ECO stage on r5's routed database, r7), ``routing_r8.rst`` (r8 and r8b), ``routing_r9.rst`` (r9 and r10), ``routing_r11.rst`` (r11 and its whole sign-off run), ``own_checks.rst`` (the
 project's own sign-off scripts).
