@@ -20,13 +20,14 @@ openroad_run = cd $(flow_root) && openroad -no_init -no_splash -exit -threads $(
 stage_scripts := $(flow_dir)/stage.tcl $(flow_dir)/settings.tcl $(flow_dir)/layer_rc.tcl $(flow_dir)/demosaic.sdc
 
 # Each stage reruns when the content of its inputs changes: its .inputs file holds their checksums and
-# settings, and is rewritten only when they differ.
+# settings, and is rewritten only when they differ. The scratch copy is named after the shell's process,
+# because two makes on one build folder otherwise write into the same copy and start synthesis again.
 define stage_inputs
 $(flow_build)/$(1).inputs: $(2) flow-force
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	@sha256sum $(2) > $$@.new
-	@echo '$(3)' >> $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@scratch=$$@.new.$$$$$$$$; \
+	sha256sum $(2) > $$$$scratch && echo '$(3)' >> $$$$scratch || { rm -f $$$$scratch; exit 1; }; \
+	if cmp -s $$$$scratch $$@; then rm $$$$scratch; else mv $$$$scratch $$@; fi
 endef
 
 # Synthesis reads only the RTL list of design.json, in its order, so the bench's entries leave it alone.
