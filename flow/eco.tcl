@@ -34,6 +34,11 @@ report_worst_slack -max -digits 1 > $reports/eco_wns_before.txt
 report_worst_slack -min -digits 1 > $reports/eco_hold_before.txt
 puts "routed: [exec cat $reports/eco_wns_before.txt] [exec cat $reports/eco_hold_before.txt]"
 
+# Nets that the repair makes or changes get placement estimates, and the others keep their extracted
+# parasitics. With no source set the new nets carried no wire, and on r11 a repeater that the repair
+# put 31 to 66 um from its five loads left them at 351 ps of slew after routing.
+est::set_parasitics_src placement
+
 # size of every cell, to find what the repair adds or resizes
 set before {}
 foreach inst [$block getInsts] {
@@ -136,39 +141,57 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
-# The latest gated tree sets the insertion delay, and on r8 lane 1 reached 351.7 ps at SS against
-# 350 ps. Each clock gate takes the size that gives the earliest latest arrival over every register
-# and SRAM clock pin. A resized cell keeps its nets, so the extracted parasitics stay valid.
+# The latest pins set the insertion delay. On r8 lane 1's registers reached 351.7 ps at SS against
+# 350 ps, with the SRAM clock pins of u_lb5 and u_lb0 within a few ps of them. Each clock gate and
+# each SRAM's clock buffer takes the size that gives the least lateness, summed over every register and
+# SRAM clock pin later than 340 ps. The latest arrival alone chose nothing on r11: a larger lane 1 gate
+# made lane 1 2.4 ps earlier, but its pin load on the trunk made u_lb5 0.6 ps later.
 set clock_pins [all_registers -clock clk -clock_pins]
+set sizing {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend clock_pins [get_pins [$inst getName]/clk]
+  if {![[$inst getMaster] isBlock]} continue
+  lappend clock_pins [get_pins [$inst getName]/clk]
+  set net [[$inst findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sizing [$iterm getInst] {BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+        BUFx24_ASAP7_75t_SL}
+    }
   }
 }
-proc latest_arrival {pins} {
+foreach gate $gates {
+  lappend sizing $gate {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4DC_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL
+    ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+}
+set late_arrival 340.0
+proc lateness {pins} {
+  set sum 0.0
   set latest 0.0
   foreach pin $pins {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    set arrival [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + max(0.0, $arrival - $::late_arrival)}]
+    set latest [expr {max($latest, $arrival)}]
   }
-  return $latest
+  return [list $sum $latest]
 }
-set gate_masters {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4DC_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL
-  ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
-foreach gate $gates {
-  set name [$gate getName]
-  set kept [[$gate getMaster] getName]
-  set start [latest_arrival $clock_pins]
+foreach {inst masters} $sizing {
+  set name [$inst getName]
+  set kept [[$inst getMaster] getName]
+  lassign [lateness $clock_pins] start start_latest
   set best $start
-  foreach master $gate_masters {
+  set best_latest $start_latest
+  foreach master $masters {
     replace_cell $name $master
-    set latest [latest_arrival $clock_pins]
-    if {$latest < $best - 0.5} {
-      set best $latest
+    lassign [lateness $clock_pins] sum latest
+    if {$sum < $best - 1.0 && $latest < $best_latest + 0.5} {
+      set best $sum
+      set best_latest $latest
       set kept $master
     }
   }
   replace_cell $name $kept
-  puts [format "%s: %s, latest clock arrival %.1f ps, %.1f ps before" $name $kept $best $start]
+  puts [format "%s: %s, lateness %.1f ps, latest %.1f ps, before %.1f ps and %.1f ps" $name $kept $best \
+    $best_latest $start $start_latest]
 }
 
 set roots [list clk_free]
@@ -231,9 +254,10 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 
 # A leaf whose slowest clock edge is over 50 ps at SS is split in two at the widest gap between its
-# registers along its longer side, and the group farther from its buffer gets a buffer of its own at
-# its centre. On r8 the worst leaf (65 ps at SS, 60.8 ps at TT against 60 ps) reached a group of
-# registers 40 um from its buffer.
+# registers along its longer side, and the group farther from its buffer gets a buffer of its own. On
+# r8 the worst leaf (65 ps at SS, 60.8 ps at TT against 60 ps) reached a group of registers 40 um from
+# its buffer. The new buffer stands beside the leaf buffer: on r11 one at the far group's centre drew
+# its parent's net 35 um further out, and the parent's other leaf came 4 ps later, to 356.3 ps.
 set split_slew 50.0
 # On r10 far groups of 1 to 3 registers got buffers on long wires from their parents' nets, which made
 # a parent's other leaves about 24 ps later at TT, so a smaller group stays on its leaf.
@@ -279,8 +303,6 @@ dict for {name slew} $leaf_slews {
     if {$distance > $farthest} {
       set farthest $distance
       set far_group $group
-      set far_x $x
-      set far_y $y
     }
   }
   if {[llength $far_group] < $split_group} continue
@@ -294,7 +316,7 @@ dict for {name slew} $leaf_slews {
     $iterm disconnect
     $iterm connect $split_net
   }
-  $buffer setLocation $far_x $far_y
+  $buffer setLocation {*}[$driver getLocation]
   $buffer setPlacementStatus PLACED
   puts [format "%s: %.1f ps, %d of %d registers moved to clkbuf_split_eco_%d, %.1f um away" $name $slew \
     [llength $far_group] [llength $points] $split_index [expr {$farthest / double($dbu_per_um)}]]
