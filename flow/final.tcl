@@ -10,7 +10,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $library
   }
 }
-read_db $build_dir/eco.odb
+read_db $build_dir/vt_swap.odb
 source $platform_dir/setRC.tcl
 set reports $build_dir/reports
 

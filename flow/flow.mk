@@ -40,7 +40,8 @@ $(eval $(call stage_inputs,cts,$(flow_build)/place.odb $(flow_dir)/cts.tcl $(sta
 $(eval $(call stage_inputs,groute,$(flow_build)/cts.odb $(flow_dir)/groute.tcl $(stage_scripts)))
 $(eval $(call stage_inputs,route,$(flow_build)/groute.odb $(flow_dir)/route.tcl $(stage_scripts)))
 $(eval $(call stage_inputs,eco,$(flow_build)/route.odb $(flow_dir)/eco.tcl $(stage_scripts)))
-$(eval $(call stage_inputs,final,$(flow_build)/eco.odb $(flow_dir)/final.tcl $(stage_scripts)))
+$(eval $(call stage_inputs,vt_swap,$(flow_build)/eco.odb $(flow_dir)/vt_swap.tcl $(stage_scripts)))
+$(eval $(call stage_inputs,final,$(flow_build)/vt_swap.odb $(flow_dir)/final.tcl $(stage_scripts)))
 
 # synthesis in ORFS, from a clean start each time
 $(flow_build)/synth.odb: $(flow_build)/synth.inputs
@@ -74,6 +75,9 @@ $(flow_build)/route.odb: $(flow_build)/route.inputs
 
 $(flow_build)/eco.odb: $(flow_build)/eco.inputs
 	$(call openroad_run,eco)
+
+$(flow_build)/vt_swap.odb: $(flow_build)/vt_swap.inputs
+	$(call openroad_run,vt_swap)
 
 $(flow_build)/final.odb: $(flow_build)/final.inputs
 	$(call openroad_run,final)
@@ -118,7 +122,7 @@ $(flow_build)/place.png: $(flow_build)/place.odb $(flow_dir)/picture.py
 	cd $(flow_root) && QT_QPA_PLATFORM=offscreen klayout -z -rd def_file=$(flow_build)/place.def -rd png_file=$@ \
 		-r $(flow_dir)/picture.py
 
-.PHONY: synth floorplan place cts groute route eco final gds views floorplan-check flow-force
+.PHONY: synth floorplan place cts groute route eco vt-swap final gds views floorplan-check flow-force
 synth: $(flow_build)/synth.odb
 floorplan: $(flow_build)/pdn.odb
 place: $(flow_build)/place.odb $(flow_build)/place.png
@@ -126,6 +130,7 @@ cts: $(flow_build)/cts.odb
 groute: $(flow_build)/groute.odb
 route: $(flow_build)/route.odb
 eco: $(flow_build)/eco.odb
+vt-swap: $(flow_build)/vt_swap.odb
 final: $(flow_build)/final.odb $(flow_build)/final.png
 gds: $(flow_build)/final.gds
 
