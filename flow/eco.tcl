@@ -253,12 +253,14 @@ foreach pin [all_registers -clock clk -clock_pins] {
   }
 }
 
-# A leaf whose slowest clock edge is over 50 ps at SS is split in two at the widest gap between its
+# A leaf whose slowest clock edge is over 58 ps at SS is split in two at the widest gap between its
 # registers along its longer side, and the group farther from its buffer gets a buffer of its own. On
 # r8 the worst leaf (65 ps at SS, 60.8 ps at TT against 60 ps) reached a group of registers 40 um from
 # its buffer. The new buffer stands beside the leaf buffer: on r11 one at the far group's centre drew
-# its parent's net 35 um further out, and the parent's other leaf came 4 ps later, to 356.3 ps.
-set split_slew 50.0
+# its parent's net 35 um further out, and the parent's other leaf came 4 ps later, to 356.3 ps. Leaves
+# under 58 ps stay whole, since the TT limit is about 64 ps at SS and each split costs its far group
+# a long wire: on r12 leaf 4 (52.8 ps) gave 7 registers 83 ps of slew and the latest arrival, 354.7 ps.
+set split_slew 58.0
 # On r10 far groups of 1 to 3 registers got buffers on long wires from their parents' nets, which made
 # a parent's other leaves about 24 ps later at TT, so a smaller group stays on its leaf.
 set split_group 5
