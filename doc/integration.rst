@@ -10,7 +10,7 @@ Views
 -----
 
 ``make views`` writes them under ``build/views`` from the final database. The set below was last written
-from run r11's final database, which is not signed off (see the README). No top level has read these
+from run r13's final database, which is signed off (see the README). No top level has read these
 views yet.
 
 =====================  =======================================================================
@@ -54,8 +54,8 @@ Clock
 ``clk`` is a single pin with no clock divider or mux inside. The block's tree starts at the pin: an SLVT
 trunk to the centroid of the registers, three clock gates and an ungated root there, and one tree under
 each. The top level sees the block's insertion delay as the clock latency of its timing model, and
-should balance its own clock to the block pin against it. On run r11 the models give clock-tree paths of
-253 to 353 ps at SS, 201 to 296 ps at TT and 175 to 268 ps at FF, over both edges. ``ring_clk`` is asynchronous to ``clk`` and has
+should balance its own clock to the block pin against it. On run r13 the models give clock-tree paths of
+246 to 344 ps at SS, 198 to 289 ps at TT and 174 to 263 ps at FF, over both edges. ``ring_clk`` is asynchronous to ``clk`` and has
 its own small tree.
 
 Scan

@@ -352,10 +352,11 @@ builder does not put them on a macro tree of their own. Each then gets a leaf bu
 the pin, fed from the net that feeds the nearest leaf buffer of the ungated tree.
 
 The tree is corrected once more on the routed database, from extracted parasitics. Each clock gate
-takes the size that gives the earliest latest arrival, the gated trees are balanced again with delay
-buffers ahead of their gates, and a leaf whose slowest clock edge at SS is
-over 50 ps is split at the widest gap between its registers, where a far group of at least five
-registers gets a buffer of its own.
+and each SRAM clock buffer takes the size that gives the least lateness, summed over the register and
+SRAM clock pins later than 340 ps. The gated trees are balanced again with delay buffers ahead of
+their gates. A leaf whose slowest clock edge at SS is over 58 ps, near the TT limit of 60 ps, is split
+at the widest gap between its registers, and a far group of at least five registers gets a buffer of
+its own beside the leaf buffer, so that the parent's net keeps its length.
 
 The scan enable is buffered after the tree, so that no net drives more than 16 SE pins or spreads
 over more than 24 um of half-perimeter. Larger nets are split by position into groups, each behind a

@@ -45,6 +45,10 @@ r8b    370110f (7)  global route   -263.1       -5.01       -56.9   0         --
 r9     370110f (7)  ECO (5)        -28.7        -0.15       -22.8   0         0      24,256         tree changed after extraction (13)
 r10    370110f (7)  ECO (5)        -1.2         --          -9.5    0         1      24,256         splits only; insertion 365.0 ps (14)
 r11    370110f (7)  ECO (5)        +9.0         0.0         +2.3    0         0      24,256         setup, hold met; 5 slew misses (15)
+r12    370110f (7)  ECO (5)        -1.8         -0.002      +6.6    0         0      24,258         new nets estimated; no slew miss (16)
+r12    370110f (7)  swap (5)       +7.2         0.0         +6.6    0         0      24,258         one cell to SLVT; insertion 354.7 ps
+r13    370110f (7)  ECO (5)        +7.3         0.0         +9.0    0         0      24,257         splits over 58 ps only (17)
+r13    370110f (7)  swap (5)       +7.3         0.0         +9.0    0         0      24,257         SIGNOFF PASS; own scripts pass
 =====  ===========  =============  ===========  ==========  ======  ========  =====  =============  ===========================================
 
 (1) Area counts cells, taps and macros after repair, over cores of about 267 x 178 um. p1's database
@@ -70,6 +74,10 @@ leaves split; not taken to a whole sign-off run (routing_r9.rst).
 ECO stage's own extraction, not taken to the final stage (routing_r9.rst).
 (15) r8's routed database through the ECO stage of 184fbe8, the final stage and a whole sign-off run
 (routing_r11.rst). The clock insertion delay is 356.3 ps.
+(16) r8's routed database through the ECO stage of f1b25dc and the threshold swap stage of 88b6db5;
+figures of the flow's extraction, not taken to a whole sign-off run (routing_r12.rst).
+(17) r8's routed database through the ECO stage of d5df400, the threshold swap stage, the final stage,
+a whole sign-off run and the project's own scripts (routing_r12.rst).
 
 The RTL is frozen at 370110f: the bench passes all ten runs, coverage of the ten runs is 100% of lines and
 branches, and no run so far calls for an RTL change: the setup miss of the routed layout goes to the
@@ -78,5 +86,6 @@ ECO stage first. A later RTL change needs a reason from a report, a review or a 
 Records: ``trial_synthesis.rst`` (cell counts by unit, lane count), ``placement.rst`` (p1 to p5),
 ``routing.rst`` (r1), ``routing_r2.rst`` (r2 and its whole sign-off run), ``routing_r3.rst`` (r3 and r4,
 stopped at global route), ``routing_r5.rst`` (the clock tree's layers and r5), ``routing_r6.rst`` (r6, stopped at detailed
-routing, and the ECO stage on r5's routed database, r7), ``routing_r8.rst`` (r8 and r8b), ``routing_r9.rst`` (r9 and r10), ``routing_r11.rst`` (r11 and its whole sign-off run), ``own_checks.rst`` (the
+routing, and the ECO stage on r5's routed database, r7), ``routing_r8.rst`` (r8 and r8b), ``routing_r9.rst`` (r9 and r10), ``routing_r11.rst`` (r11 and its whole sign-off run), ``routing_r12.rst`` (r12, and r13 and its
+whole sign-off run), ``own_checks.rst`` (the
 project's own sign-off scripts).

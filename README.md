@@ -8,24 +8,24 @@ differences in a 3x3 window of raw and green samples. Six 256x64 SRAMs hold the 
 256x128 SRAMs the raw and green rows behind the green row. The configuration (stripe width, phases and a
 programmable 6x6 pattern table) is written over a serial ring on its own 100 MHz clock.
 
-<img src="runs/route_r11.png" width="600" alt="routed layout of run r11">
+<img src="runs/route_r13.png" width="600" alt="routed layout of run r13">
 
-Routed layout of run r11 (M6 and M7 shown, over the filler cells): the six raw line-buffer SRAMs in
+Routed layout of run r13 (M6 and M7 shown, over the filler cells): the six raw line-buffer SRAMs in
 two columns on the west, the two green-row SRAMs facing each other on the east, the logic between them.
 
-The design is not signed off. Run r11 takes r8's routed database through the ECO stage of 184fbe8,
-the final stage, a whole `signoff run` and the project's own scripts (runs/routing_r11.rst). The
-run gives SIGNOFF OPEN: 27 checks pass, setup and hold among them at every corner in both modes,
-and only the slew limit is open, with 5 loads of one net at up to 351.4 ps at SS against 320 ps.
-Of the project's own scripts, the clock insertion delay misses with 356.3 ps against 350 ps, and
-the rest pass. r8's routed database comes from the committed flow of f117d74 from the clock tree on
-r5's placement (runs/routing_r8.rst). The RTL is frozen at 370110f.
+The design is signed off on run r13. r13 takes r8's routed database through the ECO stage of
+d5df400, the threshold swap stage, the final stage, a whole `signoff run` and the project's own
+scripts (runs/routing_r12.rst). The run gives SIGNOFF PASS with 28 checks passed, and every own script
+passes. r8's routed database comes from the committed flow of f117d74 from the clock tree on r5's
+placement (runs/routing_r8.rst), and the stage inputs of this commit's flow match it, so `make` takes
+it as built. No clean checkout has yet been built from synthesis to sign-off in one `make signoff`.
+The RTL is frozen at 370110f.
 
 ## Targets and results
 
 Measured on the commit that each run names (runs/index.rst). "bench" is `signoff run --only bench`,
-"r11 sign-off" the whole `signoff run` on r11's final database (runs/routing_r11.rst, runs/signoff.csv),
-"r11 own" the project's own scripts on the same database, and "p5" the placement run that fixed the
+"r13 sign-off" the whole `signoff run` on r13's final database (runs/routing_r12.rst, runs/signoff.csv),
+"r13 own" the project's own scripts on the same database, and "p5" the placement run that fixed the
 floorplan (runs/placement.rst). Figures before detailed routing are estimates from placement or
 global-route parasitics. Paths through the SRAMs, and power, are estimates, since the SRAMs have
 typical-only abstract models.
@@ -34,26 +34,26 @@ typical-only abstract models.
 |---|---|---|---|
 | throughput | 2 pixels per cycle | 2.0 | bench, `+test=workload` |
 | latency, last needed pixel to output | at most 15 cycles | 11 | bench, `+test=workload` |
-| pixel clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, no negative slack | +9.0 ps worst, from the raw window to lane 0's read ports | r11 sign-off |
-| hold at SS, TT and FF, 10 ps | no negative slack | +2.3 ps worst, at FF | r11 sign-off |
-| slew, capacitance | Liberty and SDC limits | 5 pins over 320 ps at SS (worst 351.4 ps), all on one net, none at TT or FF; none over capacitance | r11 sign-off |
-| clock-pin slew at TT | 60 ps | 52.1 ps worst of 8,827 pins | r11 sign-off |
-| clock insertion delay / skew at SS | 350 ps / 80 ps | 356.3 ps / 62.5 ps | r11 own, `make check-clock` |
-| port skew at SS | 50 ps | 17.5 ps, all 443 port registers | r11 sign-off |
-| utilization | 46% | 46.0% at floorplan, 51.0% routed | p5, r11 own `make check-physical` |
+| pixel clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, no negative slack | +7.3 ps worst, from the raw window to lane 1's read ports | r13 sign-off |
+| hold at SS, TT and FF, 10 ps | no negative slack | +9.0 ps worst, at FF | r13 sign-off |
+| slew, capacitance | Liberty and SDC limits | none over at SS, TT or FF; worst slew 285.3 ps at SS against 320 ps | r13 sign-off |
+| clock-pin slew at TT | 60 ps | 55.0 ps worst of 8,827 pins | r13 sign-off |
+| clock insertion delay / skew at SS | 350 ps / 80 ps | 347.2 ps / 61.3 ps | r13 own, `make check-clock` |
+| port skew at SS | 50 ps | 20.5 ps, all 443 port registers | r13 sign-off |
+| utilization | 46% | 46.0% at floorplan, 51.0% routed | p5, r13 own `make check-physical` |
 | aspect ratio | about 1.5:1 | 267.08 x 177.93 um, 1.50 | p5 |
-| SLVT share | at most 35% of cells | 23.7% | r11 own, `make check-physical` |
-| routing layers | signals to M7, M8/M9 supply | no router markers, no opens or shorts, nothing above M7 | r11 sign-off |
-| DRC, LVS | no errors beyond a stock block's | no marker outside the 17 rules that stock blocks break, in the 107 windows drawn; LVS clean (traced) | r11 sign-off |
-| static IR drop | 3% per rail | VDD 2.98%, VSS 1.57% | r11 sign-off |
-| power | (reported) | 125.8 mW on the sustained workload at SS | r11 sign-off |
-| read-port report | no negative slack | +9.0 ps worst, 0 of 124 ports negative | r11 own, `make check-read-ports` |
-| scan shift, every chain | all nine chains shift | 9 of 9 on the final netlist | r11 own, `make scan-shift` |
-| four-state reset | no control output unknown | pass on the RTL and the final netlist | r11 own, `make reset-x` |
-| bench mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | r11 sign-off |
-| coverage | 90% lines and branches | 100%, 100% | r11 sign-off |
-| RTL against netlist | signoff rtl passes | passes on r11's final netlist | r11 sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; open: electrical | r11 sign-off |
+| SLVT share | at most 35% of cells | 23.7% | r13 own, `make check-physical` |
+| routing layers | signals to M7, M8/M9 supply | no router markers, no opens or shorts, nothing above M7 | r13 sign-off |
+| DRC, LVS | no errors beyond a stock block's | no marker outside the 17 rules that stock blocks break, in the 107 windows drawn; LVS clean (traced) | r13 sign-off |
+| static IR drop | 3% per rail | VDD 2.98%, VSS 1.55% | r13 sign-off |
+| power | (reported) | 125.7 mW on the sustained workload at SS | r13 sign-off |
+| read-port report | no negative slack | +7.3 ps worst, 0 of 124 ports negative | r13 own, `make check-read-ports` |
+| scan shift, every chain | all nine chains shift | 9 of 9 on the final netlist | r13 own, `make scan-shift` |
+| four-state reset | no control output unknown | pass on the RTL and the final netlist | r13 own, `make reset-x` |
+| bench mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | r13 sign-off |
+| coverage | 90% lines and branches | 100%, 100% | r13 sign-off |
+| RTL against netlist | signoff rtl passes | passes on r13's final netlist | r13 sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | r13 sign-off |
 
 ## Use
 
@@ -63,6 +63,7 @@ typical-only abstract models.
     make route         # then clock tree, global and detailed routing
     make eco           # repair on the routed database's extracted parasitics, and routing again;
                        # the routed database goes on unchanged where that does not reduce the worst miss
+    make vt-swap       # cells on paths under 5 ps of setup slack swapped in place for their SLVT twins
     make views         # final database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC in build/views
     make signoff       # everything, then the whole signoff run and the project's own scripts
     make cases         # regenerate tests/cases from the reference model
@@ -88,36 +89,27 @@ reset simulations), KLayout (GDS and pictures), Python 3 with NumPy, GNU make.
 
 ## Open items
 
-Each miss of a sign-off run stands in signoff/pending with its reason.
+signoff/pending holds no row. What follows is known and left as it is.
 
-- 5 pins exceed the slew limit at SS on r11 (none at TT or FF), worst 351.4 ps: the loads of one
-  net in lane 0's read ports, driven by a `BUFx2` that the ECO stage's electrical repair put 31 to
-  66 um away. The new net had no parasitics in the stage's timing view, so no later repair saw it.
-  The ECO stage needs estimated parasitics for its new nets before its last electrical repair
-  (runs/routing_r11.rst).
-- Clock insertion is 356.3 ps at SS on r11 against 350 ps (351.7 ps on r8), at lane 0's leaf 5.
-  The ECO stage's split of the neighbouring leaf 4 hung its new buffer on the shared parent net 35 um
-  beyond the parent's other leaves, which made them later, and lane 1's latest leaf came 4 ps later
-  than on r8 from the new routing alone. Skew is 62.5 ps. A split buffer should stand beside the
-  leaf buffer that it relieves, and the tree stage should leave about 10 ps of margin. The latter
-  needs a full run from the tree stage.
-- The clock-pin slew at TT passes on r11 (52.1 ps) only because of the ECO stage's leaf splits; r8,
-  without them, had 5 pins at up to 60.8 ps.
-- The ECO stage sizes each clock gate for the earliest latest arrival. On r8's sign-off parasitics
-  `ICGx5p33DC` for lane 1's gate brought the insertion delay from 351.7 to 347.0 ps, but on the
-  stage's own extraction of the routed database before its routing, every larger gate made an SRAM
-  clock pin later than it made lane 1 earlier, so r11 kept `ICGx2`.
+- The margins of r13 are thin: the clock insertion delay is 2.8 ps under its limit (347.2 ps, at
+  `u_lb5`'s clock pin), setup 7.3 ps and VDD drop 0.02 points. Between r8 and r11 lane 1's latest
+  register moved by 4 ps from the routing alone. The tree stage builds the tree with no margin to
+  the insertion limit, and only the ECO stage's sizing of lane 1's gate and two SRAM clock buffers
+  brings it under. The tree stage should leave about 10 ps, which needs a run from the tree stage on.
+- The clock-pin slew at TT (55.0 ps against 60 ps) passes because the ECO stage splits the two leaves
+  over 58 ps at SS; without the splits r8 had 5 pins at up to 60.8 ps.
 - The ECO stage cannot keep the wires of the nets that its repair leaves alone: the router broke
   their connections when it read them back (runs/routing_r6.rst). It routes every net again from the
-  route stage's guides, which took 95 minutes on r8 and 58 minutes on r11.
-- VDD drop is 2.98% of the 3% limit on r11, with the block fed from its own M9 pins, which leaves the
+  route stage's guides, which took 95 minutes on r8 and 57 minutes on r13. The threshold swap stage
+  after it changes only cells whose SLVT twins share their footprint and pins, so it needs no routing.
+- VDD drop is 2.98% of the 3% limit on r13, with the block fed from its own M9 pins, which leaves the
   top level almost none of the budget.
 - Mutant 20 (a tag flag of frame_control reset to one) survives. Its only effect found is one
   green-valid pulse before any pair of the next frame reaches the green stage; no bench run can see it at
   the ports, and no proof of that was made.
 - The block synthesizes to about 124,000 cells against an early estimate of 48,000 placed cells,
   because the read ports and port select serve any legal pattern table (runs/trial_synthesis.rst).
-- CI takes about an hour (3,434 s on e3c3540, passing): placement runs beside the bench, mutants and
+- CI takes about 45 minutes (2,740 s on b098911, passing): placement runs beside the bench, mutants and
   coverage. Timing-driven global placement alone took 2,728 s at 8 threads beside two other runs, and
   the repair and detailed placement after it 214 s, so CI cannot reach its aim of 20 minutes while it
   places the design in timing mode.
