@@ -96,3 +96,5 @@ tree needs about 10 ps of margin that only the tree stage can give.
 Not done: the next ECO rules (parasitics for new nets before the last electrical repair, split buffers
 beside their leaf buffers) were not written or run. The database of r11 is the best routed one so far
 and goes to the hand-off views.
+
+The layout picture of r11's final database, with M6 and M7 drawn, is ``route_r11.png``.

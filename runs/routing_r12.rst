@@ -112,3 +112,5 @@ Margins are thin. The insertion delay is 2.8 ps under its limit, VDD drop 0.02 p
 insertion limit, and only the ECO stage's sizing brings it under. The signed-off database starts
 from r8's routed database, whose stage inputs match this commit's scripts; no clean checkout was
 built from synthesis to the GDS in one sitting for this run.
+
+The layout picture of r13's final database, with M6 and M7 drawn, is ``route_r13.png``.
