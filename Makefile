@@ -3,7 +3,7 @@ PYTHON ?= python3
 CONFIG := signoff/demosaic.toml
 THREADS ?= 8
 
-.PHONY: all ci place-checks cases cases-check function check mutants early signoff signoff-record own-checks clean
+.PHONY: all ci place-checks cases cases-check function check mutants early signoff signoff-full signoff-record own-checks clean
 
 all: place
 
@@ -38,14 +38,14 @@ include flow/flow.mk
 include check/physical.mk
 include check/simulation.mk
 
-# the whole sign-off: every check of the command, then the project's own scripts, each run even if one fails
+# the whole sign-off: every check of the command beside the project's own scripts, each run even if one fails
 own_checks := check-physical check-clock check-read-ports scan-shift reset-x
 
 signoff: views
-	status=0; \
-	signoff run $(CONFIG) --out build/signoff/full -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j2 signoff-full own-checks
+
+signoff-full:
+	signoff run $(CONFIG) --out build/signoff/full -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record

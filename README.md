@@ -65,7 +65,7 @@ typical-only abstract models.
                        # the routed database goes on unchanged where that does not reduce the worst miss
     make vt-swap       # cells on paths under 5 ps of setup slack swapped in place for their SLVT twins
     make views         # final database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC in build/views
-    make signoff       # everything, then the whole signoff run and the project's own scripts
+    make signoff       # everything, then the whole signoff run beside the project's own scripts
     make cases         # regenerate tests/cases from the reference model
 
 `flow/layer_rc.tcl` holds the wire figures that every stage uses. It is generated from a routed run's
