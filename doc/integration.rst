@@ -10,7 +10,8 @@ Views
 -----
 
 ``make views`` writes them under ``build/views`` from the final database. The set below was last written
-from run r13's final database, which is signed off (see the README). No top level has read these
+by run r14, the build of a clean checkout, which is signed off (see the README). Its Liberty, LEF and
+SDC views are equal to those of run r13. No top level has read these
 views yet.
 
 =====================  =======================================================================
@@ -54,7 +55,7 @@ Clock
 ``clk`` is a single pin with no clock divider or mux inside. The block's tree starts at the pin: an SLVT
 trunk to the centroid of the registers, three clock gates and an ungated root there, and one tree under
 each. The top level sees the block's insertion delay as the clock latency of its timing model, and
-should balance its own clock to the block pin against it. On run r13 the models give clock-tree paths of
+should balance its own clock to the block pin against it. On run r14 the models give clock-tree paths of
 246 to 344 ps at SS, 198 to 289 ps at TT and 174 to 263 ps at FF, over both edges. ``ring_clk`` is asynchronous to ``clk`` and has
 its own small tree.
 

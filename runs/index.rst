@@ -49,6 +49,12 @@ r12    370110f (7)  ECO (5)        -1.8         -0.002      +6.6    0         0 
 r12    370110f (7)  swap (5)       +7.2         0.0         +6.6    0         0      24,258         one cell to SLVT; insertion 354.7 ps
 r13    370110f (7)  ECO (5)        +7.3         0.0         +9.0    0         0      24,257         splits over 58 ps only (17)
 r13    370110f (7)  swap (5)       +7.3         0.0         +9.0    0         0      24,257         SIGNOFF PASS; own scripts pass
+r14    370110f (7)  placement      -3.9         -0.005      --      --        --     23,250         clean checkout, make signoff (18)  
+r14    370110f (7)  clock tree     +19.3        0.0         -40.5   --        --     23,998         two cells mirrored otherwise than r8
+r14    370110f (7)  global route   -176.7       -1.58       +3.6    0         --     24,207         equal to r8 from here on
+r14    370110f (7)  detailed (5)   -125.6       -0.21       -2.6    --        0      24,207         routed clean in 64 minutes
+r14    370110f (7)  ECO (5)        +7.3         0.0         +9.0    0         0      24,257         as r13
+r14    370110f (7)  swap (5)       +7.3         0.0         +9.0    0         0      24,257         SIGNOFF PASS; own scripts pass
 =====  ===========  =============  ===========  ==========  ======  ========  =====  =============  ===========================================
 
 (1) Area counts cells, taps and macros after repair, over cores of about 267 x 178 um. p1's database
@@ -78,6 +84,9 @@ ECO stage's own extraction, not taken to the final stage (routing_r9.rst).
 figures of the flow's extraction, not taken to a whole sign-off run (routing_r12.rst).
 (17) r8's routed database through the ECO stage of d5df400, the threshold swap stage, the final stage,
 a whole sign-off run and the project's own scripts (routing_r12.rst).
+(18) A fresh clone of 37ab639 built by ``make signoff`` from synthesis to the whole sign-off run and
+the own scripts (routing_r14.rst). Its final database equals r13's, and its areas are read from r5,
+r8 and r13, whose stage reports it repeats.
 
 The RTL is frozen at 370110f: the bench passes all ten runs, coverage of the ten runs is 100% of lines and
 branches, and no run so far calls for an RTL change: the setup miss of the routed layout goes to the
@@ -87,5 +96,5 @@ Records: ``trial_synthesis.rst`` (cell counts by unit, lane count), ``placement.
 ``routing.rst`` (r1), ``routing_r2.rst`` (r2 and its whole sign-off run), ``routing_r3.rst`` (r3 and r4,
 stopped at global route), ``routing_r5.rst`` (the clock tree's layers and r5), ``routing_r6.rst`` (r6, stopped at detailed
 routing, and the ECO stage on r5's routed database, r7), ``routing_r8.rst`` (r8 and r8b), ``routing_r9.rst`` (r9 and r10), ``routing_r11.rst`` (r11 and its whole sign-off run), ``routing_r12.rst`` (r12, and r13 and its
-whole sign-off run), ``own_checks.rst`` (the
+whole sign-off run), ``routing_r14.rst`` (r14, the clean build), ``own_checks.rst`` (the
 project's own sign-off scripts).

@@ -8,24 +8,26 @@ differences in a 3x3 window of raw and green samples. Six 256x64 SRAMs hold the 
 256x128 SRAMs the raw and green rows behind the green row. The configuration (stripe width, phases and a
 programmable 6x6 pattern table) is written over a serial ring on its own 100 MHz clock.
 
-<img src="runs/route_r13.png" width="600" alt="routed layout of run r13">
+<img src="runs/route_r13.png" width="600" alt="routed layout of runs r13 and r14">
 
-Routed layout of run r13 (M6 and M7 shown, over the filler cells): the six raw line-buffer SRAMs in
-two columns on the west, the two green-row SRAMs facing each other on the east, the logic between them.
+Routed layout of run r14, which draws the same picture as r13 (M6 and M7 shown, over the filler
+cells): the six raw line-buffer SRAMs in two columns on the west, the two green-row SRAMs facing each
+other on the east, the logic between them.
 
-The design is signed off on run r13. r13 takes r8's routed database through the ECO stage of
-d5df400, the threshold swap stage, the final stage, a whole `signoff run` and the project's own
-scripts (runs/routing_r12.rst). The run gives SIGNOFF PASS with 28 checks passed, and every own script
-passes. r8's routed database comes from the committed flow of f117d74 from the clock tree on r5's
-placement (runs/routing_r8.rst), and the stage inputs of this commit's flow match it, so `make` takes
-it as built. No clean checkout has yet been built from synthesis to sign-off in one `make signoff`.
+The design is signed off on run r14. In r14 `make signoff` built a fresh clone of 37ab639 from
+synthesis to the GDS and the views, then ran the whole `signoff run` and the project's own scripts
+(runs/routing_r14.rst). It took 5 hours, gave SIGNOFF PASS with 28 checks passed, and every own
+script passes. Its final database equals that of r13, which was built stage by stage from r8's routed
+database (runs/routing_r12.rst), and 93 of the 94 sign-off figures are equal. The make was stopped at
+the sign-off step and started again on db069d0, whose only change is the Makefile, and it took every
+stage as built. The commits after it change only records.
 The RTL is frozen at 370110f.
 
 ## Targets and results
 
 Measured on the commit that each run names (runs/index.rst). "bench" is `signoff run --only bench`,
-"r13 sign-off" the whole `signoff run` on r13's final database (runs/routing_r12.rst, runs/signoff.csv),
-"r13 own" the project's own scripts on the same database, and "p5" the placement run that fixed the
+"r14 sign-off" the whole `signoff run` of r14 (runs/routing_r14.rst; runs/signoff.csv holds r13's
+equal figures), "r14 own" the project's own scripts in the same run, and "p5" the placement run that fixed the
 floorplan (runs/placement.rst). Figures before detailed routing are estimates from placement or
 global-route parasitics. Paths through the SRAMs, and power, are estimates, since the SRAMs have
 typical-only abstract models.
@@ -34,26 +36,26 @@ typical-only abstract models.
 |---|---|---|---|
 | throughput | 2 pixels per cycle | 2.0 | bench, `+test=workload` |
 | latency, last needed pixel to output | at most 15 cycles | 11 | bench, `+test=workload` |
-| pixel clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, no negative slack | +7.3 ps worst, from the raw window to lane 1's read ports | r13 sign-off |
-| hold at SS, TT and FF, 10 ps | no negative slack | +9.0 ps worst, at FF | r13 sign-off |
-| slew, capacitance | Liberty and SDC limits | none over at SS, TT or FF; worst slew 285.3 ps at SS against 320 ps | r13 sign-off |
-| clock-pin slew at TT | 60 ps | 55.0 ps worst of 8,827 pins | r13 sign-off |
-| clock insertion delay / skew at SS | 350 ps / 80 ps | 347.2 ps / 61.3 ps | r13 own, `make check-clock` |
-| port skew at SS | 50 ps | 20.5 ps, all 443 port registers | r13 sign-off |
-| utilization | 46% | 46.0% at floorplan, 51.0% routed | p5, r13 own `make check-physical` |
+| pixel clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, no negative slack | +7.3 ps worst, from the raw window to lane 1's read ports | r14 sign-off |
+| hold at SS, TT and FF, 10 ps | no negative slack | +9.0 ps worst, at FF | r14 sign-off |
+| slew, capacitance | Liberty and SDC limits | none over at SS, TT or FF; worst slew 285.3 ps at SS against 320 ps | r14 sign-off |
+| clock-pin slew at TT | 60 ps | 55.0 ps worst of 8,827 pins | r14 sign-off |
+| clock insertion delay / skew at SS | 350 ps / 80 ps | 347.2 ps / 61.3 ps | r14 own, `make check-clock` |
+| port skew at SS | 50 ps | 20.5 ps, all 443 port registers | r14 sign-off |
+| utilization | 46% | 46.0% at floorplan, 51.0% routed | p5, r14 own `make check-physical` |
 | aspect ratio | about 1.5:1 | 267.08 x 177.93 um, 1.50 | p5 |
-| SLVT share | at most 35% of cells | 23.7% | r13 own, `make check-physical` |
-| routing layers | signals to M7, M8/M9 supply | no router markers, no opens or shorts, nothing above M7 | r13 sign-off |
-| DRC, LVS | no errors beyond a stock block's | no marker outside the 17 rules that stock blocks break, in the 107 windows drawn; LVS clean (traced) | r13 sign-off |
-| static IR drop | 3% per rail | VDD 2.98%, VSS 1.55% | r13 sign-off |
-| power | (reported) | 125.7 mW on the sustained workload at SS | r13 sign-off |
-| read-port report | no negative slack | +7.3 ps worst, 0 of 124 ports negative | r13 own, `make check-read-ports` |
-| scan shift, every chain | all nine chains shift | 9 of 9 on the final netlist | r13 own, `make scan-shift` |
-| four-state reset | no control output unknown | pass on the RTL and the final netlist | r13 own, `make reset-x` |
-| bench mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | r13 sign-off |
-| coverage | 90% lines and branches | 100%, 100% | r13 sign-off |
-| RTL against netlist | signoff rtl passes | passes on r13's final netlist | r13 sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | r13 sign-off |
+| SLVT share | at most 35% of cells | 23.7% | r14 own, `make check-physical` |
+| routing layers | signals to M7, M8/M9 supply | no router markers, no opens or shorts, nothing above M7 | r14 sign-off |
+| DRC, LVS | no errors beyond a stock block's | no marker outside the 17 rules that stock blocks break, in the 107 windows drawn; LVS clean (traced) | r14 sign-off |
+| static IR drop | 3% per rail | VDD 2.98%, VSS 1.55% | r14 sign-off |
+| power | (reported) | 125.7 mW on the sustained workload at SS | r14 sign-off |
+| read-port report | no negative slack | +7.3 ps worst, 0 of 124 ports negative | r14 own, `make check-read-ports` |
+| scan shift, every chain | all nine chains shift | 9 of 9 on the final netlist | r14 own, `make scan-shift` |
+| four-state reset | no control output unknown | pass on the RTL and the final netlist | r14 own, `make reset-x` |
+| bench mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | r14 sign-off |
+| coverage | 90% lines and branches | 100%, 100% | r14 sign-off |
+| RTL against netlist | signoff rtl passes | passes on r14's final netlist | r14 sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | r14 sign-off |
 
 ## Use
 
@@ -91,7 +93,7 @@ reset simulations), KLayout (GDS and pictures), Python 3 with NumPy, GNU make.
 
 signoff/pending holds no row. What follows is known and left as it is.
 
-- The margins of r13 are thin: the clock insertion delay is 2.8 ps under its limit (347.2 ps, at
+- The margins of r14 (and r13) are thin: the clock insertion delay is 2.8 ps under its limit (347.2 ps, at
   `u_lb5`'s clock pin), setup 7.3 ps and VDD drop 0.02 points. Between r8 and r11 lane 1's latest
   register moved by 4 ps from the routing alone. The tree stage builds the tree with no margin to
   the insertion limit, and only the ECO stage's sizing of lane 1's gate and two SRAM clock buffers
@@ -102,14 +104,18 @@ signoff/pending holds no row. What follows is known and left as it is.
   their connections when it read them back (runs/routing_r6.rst). It routes every net again from the
   route stage's guides, which took 95 minutes on r8 and 57 minutes on r13. The threshold swap stage
   after it changes only cells whose SLVT twins share their footprint and pins, so it needs no routing.
-- VDD drop is 2.98% of the 3% limit on r13, with the block fed from its own M9 pins, which leaves the
+- VDD drop is 2.98% of the 3% limit on r14, with the block fed from its own M9 pins, which leaves the
   top level almost none of the budget.
 - Mutant 20 (a tag flag of frame_control reset to one) survives. Its only effect found is one
   green-valid pulse before any pair of the next frame reaches the green stage; no bench run can see it at
   the ports, and no proof of that was made.
 - The block synthesizes to about 124,000 cells against an early estimate of 48,000 placed cells,
   because the read ports and port select serve any legal pattern table (runs/trial_synthesis.rst).
-- CI takes about 45 minutes (2,740 s on b098911, passing): placement runs beside the bench, mutants and
+- One net name holds the checkout's path: Yosys names the result of the function call at line 170 of
+  `rtl/frame_control.v` after its source file. In r14, whose checkout stood in another folder than
+  r13's, the tree stage's detailed placement mirrored two cells otherwise, and the global route stage
+  made the layouts equal again. A checkout folder that changes the final layout was not ruled out.
+- CI takes about 50 minutes (3,136 s on 37ab639, passing): placement runs beside the bench, mutants and
   coverage. Timing-driven global placement alone took 2,728 s at 8 threads beside two other runs, and
   the repair and detailed placement after it 214 s, so CI cannot reach its aim of 20 minutes while it
   places the design in timing mode.
