@@ -55,6 +55,16 @@ check utilization [expr {$utilization >= $target_utilization - $utilization_band
   [format "%.1f %% placed, held to %.1f to %.1f %%" [expr {100 * $utilization}] [expr {100 * ($target_utilization - $utilization_band)}] [expr {100 * $placed_utilization_limit}]]
 check outline [expr {abs($shape - $aspect_ratio) <= 0.1}] [format "core %.1f x %.1f um, %.2f:1" [um [$core dx]] [um [$core dy]] $shape]
 
+# names: none may hold a file path, which would tie the layout to the checkout's folder
+set path_names {}
+foreach object [concat [$block getInsts] [$block getNets] [$block getBTerms]] {
+  set name [string map {\\ {}} [$object getName]]
+  if {[regexp {\$/|^/} $name] || [string first $project_dir $name] >= 0} {
+    lappend path_names $name
+  }
+}
+check names [expr {[llength $path_names] == 0}] [expr {[llength $path_names] == 0 ? "no instance, net or port name holds a file path" : "[llength $path_names] names hold a file path, such as [lindex $path_names 0]"}]
+
 # keep-outs: a halo round every macro, with no cell and no row inside it
 set macros {}
 foreach inst [$block getInsts] {

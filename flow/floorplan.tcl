@@ -62,56 +62,49 @@ foreach inst $macros {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
-# The core holds cells, taps and macros at the target utilization. The taps depend on the outline, so a first
-# layout without them finds their area, and the second includes it.
-set tap_area 0.0
-foreach pass {first final} {
-  if {$pass eq "final"} {
-    tapcell_ripup
-    foreach inst $macros {
-      $inst setPlacementStatus NONE
-    }
+# The outline is frozen, so the netlist only moves the utilization. The core must be a whole number of
+# sites and rows.
+set width $core_width
+set height $core_height
+foreach {size step} [list $width $site_width $height $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "a core of $width x $height um is not a whole number of sites and rows"
   }
-
-  # core outline
-  set core_area [expr {($cell_area + $tap_area + $macro_area) / $target_utilization}]
-  set width [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
-  set height [snap [expr {$core_area / $width}] $row_height]
-  set x0 $core_margin
-  set y0 $core_margin
-  set x1 [expr {$x0 + $width}]
-  set y1 [expr {$y0 + $height}]
-  initialize_floorplan -site [$site getName] -core_area [list $x0 $y0 $x1 $y1] \
-    -die_area [list 0 0 [expr {$x1 + $core_margin}] [expr {$y1 + $core_margin}]]
-  source $platform_dir/openRoad/make_tracks.tcl
-
-  # line buffers: column A flush west facing east, column B facing west across the controller's channel
-  set column_a $x0
-  set column_b [snap [expr {$x0 + $line_width + $line_channel}] $site_width]
-  set bottom $y0
-  set middle [snap [expr {$y0 + $line_height + $macro_halo}] $row_height]
-  set top [snap [expr {$y1 - $line_height}] $row_height]
-  set west_gap [expr {$top - $middle - $line_height - 2 * $macro_halo}]
-  if {$west_gap < $west_pin_gap} {
-    error "the west pin gap is [format %.2f $west_gap] um, less than $west_pin_gap um"
-  }
-  foreach {index x y orientation} [list 0 $column_a $top MY 1 $column_a $middle MY 2 $column_a $bottom MY \
-      3 $column_b $bottom R0 4 $column_b $middle R0 5 $column_b $top R0] {
-    place_macro -macro_name [[dict get $line_macros $index] getName] -location [list $x $y] -orientation $orientation
-  }
-
-  # green rows: centred on the east side, facing each other across the chroma channel
-  set green_east [snap [expr {$x1 - $east_margin - $green_width}] $site_width]
-  set green_west [snap [expr {$green_east - $green_channel - $green_width}] $site_width]
-  set green_y [snap [expr {($y0 + $y1 - $green_height) / 2}] $row_height]
-  place_macro -macro_name [[dict get $green_macros 0] getName] -location [list $green_west $green_y] -orientation MY
-  place_macro -macro_name [[dict get $green_macros 1] getName] -location [list $green_east $green_y] -orientation R0
-
-  # taps, with no rows in the keep-outs
-  tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
-  set tap_area [area_of [taps]]
 }
+set x0 $core_margin
+set y0 $core_margin
+set x1 [expr {$x0 + $width}]
+set y1 [expr {$y0 + $height}]
+initialize_floorplan -site [$site getName] -core_area [list $x0 $y0 $x1 $y1] \
+  -die_area [list 0 0 [expr {$x1 + $core_margin}] [expr {$y1 + $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# line buffers: column A flush west facing east, column B facing west across the controller's channel
+set column_a $x0
+set column_b [snap [expr {$x0 + $line_width + $line_channel}] $site_width]
+set bottom $y0
+set middle [snap [expr {$y0 + $line_height + $macro_halo}] $row_height]
+set top [snap [expr {$y1 - $line_height}] $row_height]
+set west_gap [expr {$top - $middle - $line_height - 2 * $macro_halo}]
+if {$west_gap < $west_pin_gap} {
+  error "the west pin gap is [format %.2f $west_gap] um, less than $west_pin_gap um"
+}
+foreach {index x y orientation} [list 0 $column_a $top MY 1 $column_a $middle MY 2 $column_a $bottom MY \
+    3 $column_b $bottom R0 4 $column_b $middle R0 5 $column_b $top R0] {
+  place_macro -macro_name [[dict get $line_macros $index] getName] -location [list $x $y] -orientation $orientation
+}
+
+# green rows: centred on the east side, facing each other across the chroma channel
+set green_east [snap [expr {$x1 - $east_margin - $green_width}] $site_width]
+set green_west [snap [expr {$green_east - $green_channel - $green_width}] $site_width]
+set green_y [snap [expr {($y0 + $y1 - $green_height) / 2}] $row_height]
+place_macro -macro_name [[dict get $green_macros 0] getName] -location [list $green_west $green_y] -orientation MY
+place_macro -macro_name [[dict get $green_macros 1] getName] -location [list $green_east $green_y] -orientation R0
+
+# taps, with no rows in the keep-outs
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+set tap_area [area_of [taps]]
 set utilization [expr {($cell_area + $tap_area + $macro_area) / ($width * $height)}]
 puts [format "core %.2f x %.2f um, cells %.0f um2, taps %.0f um2, macros %.0f um2, utilization %.2f %%" \
   $width $height $cell_area $tap_area $macro_area [expr {100 * $utilization}]]

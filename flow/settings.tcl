@@ -30,6 +30,9 @@ foreach {corner process} {slow SS typical TT fast FF} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
 # floorplan
+# The outline is frozen at the RTL freeze: 4,947 sites by 659 rows, 46.0% utilization on that netlist.
+set core_width 267.138
+set core_height 177.93
 set target_utilization 0.46
 set utilization_band 0.005
 set placed_utilization_limit 0.56

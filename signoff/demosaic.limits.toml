@@ -71,3 +71,7 @@ max = 15
 [[goal]]
 figure = "macro_area_um2"
 min = 7022
+
+[[goal]]
+figure = "die_area_um2"
+max = 49500
