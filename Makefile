@@ -13,7 +13,7 @@ cases:
 
 # What CI runs: vectors up to date, then the bench, mutants and coverage beside the flow to placement,
 # early sign-off and the floorplan check.
-ci: cases-check
+ci: cases-check frame-control-tags
 	$(MAKE) --no-print-directory -j2 function place-checks
 
 place-checks: early floorplan-check
@@ -39,7 +39,7 @@ include check/physical.mk
 include check/simulation.mk
 
 # the whole sign-off: every check of the command beside the project's own scripts, each run even if one fails
-own_checks := check-physical check-clock check-read-ports scan-shift reset-x
+own_checks := check-physical check-clock check-read-ports scan-shift reset-x frame-control-tags
 
 signoff: views
 	$(MAKE) --no-print-directory -k -j2 signoff-full own-checks

@@ -45,9 +45,12 @@ M5 (south edge). The pixel clock and reset pins stand at the southwest corner, w
 clock spine ends.
 
 For static IR drop the block's own analysis feeds the grid over its M9 straps. The drop limit of 3% per
-rail is shared with the levels above, whose drop adds to the block's. On run r2 the block alone drops
-2.96% on VDD (at line-buffer SRAM ``u_lb2``) and 1.91% on VSS, so the top level must feed the M9 straps
-from many points, or the block's grid must be strengthened, before the two can share the limit.
+rail is shared with the levels above, whose drop adds to the block's. The specification gives the block
+2% and leaves 1% (6.3 mV) to the top level's feed of the M9 straps. On run r14 the block alone drops 2.98%
+on VDD, at the line-buffer SRAM ``u_lb2``, and 1.55% on VSS, so VDD does not yet keep to its share and
+leaves the top level almost none of the limit. The worst points are the three SRAMs of column A at the
+west edge. Their VDD current reaches the mesh only at their east edge, where the first M9 VDD strap
+stands, through up to 16 um of M6, while VSS is fed over their middle.
 
 Clock
 -----

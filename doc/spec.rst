@@ -148,6 +148,13 @@ The window shifts and the line-buffer SRAMs are accessed only when an input pair
 stage carries a valid bit and runs freely, so outputs drain without further input. Output backpressure
 freezes every stage at once.
 
+While the datapath is in reset, the valid bit and the output flags of every stage are clear. After the
+reset a stage's valid bit is set only while the stage holds a pair accepted after the reset, so no stage
+reports a pair before the first such pair reaches it, and each accepted pair leaves the green stage
+exactly once. The unit testbench of the frame control checks this rule, because the block's ports do not
+show a stray valid bit in the green stage: it only writes a green-row word that the frame's first row
+writes again before it is read.
+
 When raw pair (c, c+1) of row r is the newest in the raw window, lane 0 computes green at centre
 (r-3, c-3) and lane 1 at (r-3, c-2), and the chroma stage computes output pair (r-4, c-4), (r-4, c-3).
 The raw window holds rows r-6 to r and columns c-6 to c+1. The raw-green window holds rows r-5 to r-3 and
@@ -300,10 +307,17 @@ sync_cell           two-stage synchronizer
 Floorplan
 ---------
 
-The core is sized from the synthesized netlist: standard cells, taps and the eight macros at 46%
-utilization, in a rectangle 1.5 times as wide as it is tall. The trial netlist gives 14,710 um2 of cells,
-174 um2 of taps and 7,022 um2 of macros, so the core is 267.25 x 178.20 um. Placement repair then adds
-about a fifth to the cell area.
+The outline is frozen: a core of 267.138 x 177.93 um (4,947 sites by 659 rows) inside a 2.16 um margin,
+so a die of 271.458 x 182.25 um, 49,473 um2, under the specification's goal of 49,500 um2. It was sized
+from the netlist at the RTL freeze, with 14,686 um2 of cells, 173 um2 of taps and 7,022 um2 of macros at
+46% utilization, in a rectangle 1.5 times as wide as it is tall. Placement repair then adds about a fifth
+to the cell area.
+
+The floorplan stage fails where a netlist leaves 46% by more than half a point in this core. Half a point
+is 238 um2, or 1.6% of the standard-cell area. Synthesis changes that leave the RTL alone have moved the
+cell area by up to 1.0% (the trial netlist against the frozen one, and the netlist without source
+attributes), so a larger change comes from the RTL or the cell mapping and calls for a new floorplan
+rather than a denser or emptier core. The die goal leaves no room to grow the outline.
 
 The data flow runs from west to east. The six line-buffer SRAMs stand in two columns of three on the west
 side. Column A is flush with the west edge and faces east (mirrored), column B faces west, and the
@@ -364,3 +378,30 @@ buffer at its centre.
 
 Scan chains are stitched by location, eight strips of ``clk`` flip-flops from west to east and one chain
 of the ``ring_clk`` flip-flops, none of which ends on a synchronizer's first stage.
+
+Margins
+~~~~~~~
+
+Each stage builds to the limit less a margin, so that the spread that later stages and other runs add
+cannot take the final layout over the limit. The margins come from the spread recorded between stages and
+between runs of the same design.
+
+=======================  ========  ========  ==================================================================
+figure                   limit     margin    spread it covers
+=======================  ========  ========  ==================================================================
+clock insertion at SS    350 ps    10 ps     routing alone moved lane 1's latest register by 4 ps (r8 to r11),
+                                             and the ECO stage's sizing and splits moved the latest clock pin
+                                             by 9 ps (356.3 ps in r11, 347.2 ps in r13)
+setup slack at SS        0 ps      10 ps     the same routed database read +3.7 ps or -9.2 ps with the SDC read
+                                             before or after the SPEF (r8), and the ECO stage moved the worst
+                                             path between +9.0 ps and +7.3 ps over r11 to r13
+hold slack at FF         0 ps      5 ps      the ECO stage moved the worst hold path between +2.3 ps and
+                                             +9.0 ps over r11 to r13
+clock-pin slew at TT     60 ps     5 ps      the leaves over 58 ps at SS reached 60.8 ps at TT before they
+                                             were split (r8)
+static IR drop per rail  3%        1%        the top level's own drop from its bumps to the block's M9 pins
+=======================  ========  ========  ==================================================================
+
+The tree stage builds the tree to an insertion delay of 340 ps and a TT clock-pin slew of 55 ps on its
+own, and the ECO stage only mends the last few paths. The block takes 2% of the 3% IR-drop limit, 12.6 mV
+of the 0.63 V supply, and leaves 1% to the levels above, whose drop adds to the block's.

@@ -34,6 +34,13 @@ reset-x             reset/rtl, reset/netlist                  four-state Icarus 
                                                               ``rgb_out_eol``, ``ring_sdo``) known in every
                                                               cycle for 333 ``clk`` and 32 ``ring_clk``
                                                               cycles, on the RTL and on the netlist
+frame-control-tags  (whole target)                            unit testbench of ``frame_control`` in
+                                                              Verilator, four seeds of about 27,500 pairs,
+                                                              with random stalls, gaps and resets of 2 to 5
+                                                              cycles: every stage valid bit and output flag
+                                                              of the tag pipeline against a reference that
+                                                              reset clears, and ``pix_in_ready`` low in
+                                                              reset; also run by ``make ci``
 ==================  ========================================  ==============================================
 
 ``scan_out`` is left out of the reset check: in functional mode it shows the last flip-flop of a chain,
@@ -63,6 +70,9 @@ scan-shift          one chain-5 flop's scan enable tied low         ``FAIL scan/
                                                                     wrong, 75 unknown``
 reset-x             the reset of ``output_sof_q`` removed from      ``FAIL reset/rtl: RTL: rgb_out_sof unknown in
                     a copy of the RTL                               333 of 333 clk cycles from cycle 0``
+frame-control-tags  stage 4's tags reset to 1 in a copy of the RTL   ``cycle 6: stage 6 valid tag set (column
+                    (the sign-off's mutant 20)                      367), but no pair accepted after the reset
+                                                                    that ended at cycle 4 has reached it``
 ==================  ==============================================  ==============================================
 
 The first netlist the scan shift check ran on, written from the placed database, failed chain 8 for a

@@ -20,8 +20,13 @@ synthesis to the GDS and the views, then ran the whole `signoff run` and the pro
 script passes. Its final database equals that of r13, which was built stage by stage from r8's routed
 database (runs/routing_r12.rst), and 93 of the 94 sign-off figures are equal. The make was stopped at
 the sign-off step and started again on db069d0, whose only change is the Makefile, and it took every
-stage as built. The commits after it change only records.
-The RTL is frozen at 370110f.
+stage as built. The RTL is frozen at 370110f.
+
+The flow has changed since r14 in synthesis and the floorplan. Names no longer hold file paths, source
+attributes are dropped, and the outline is frozen at r14's. Without the source attributes synthesis maps
+the gradient and chroma units differently, so the netlist is 150 um2 (1.0%) smaller than r14's. That
+netlist has been placed (run r15, runs/placement_r15.rst) but not routed, so nothing built by the
+current flow is signed off yet. The figures below are r14's.
 
 ## Targets and results
 
@@ -42,8 +47,8 @@ typical-only abstract models.
 | clock-pin slew at TT | 60 ps | 55.0 ps worst of 8,827 pins | r14 sign-off |
 | clock insertion delay / skew at SS | 350 ps / 80 ps | 347.2 ps / 61.3 ps | r14 own, `make check-clock` |
 | port skew at SS | 50 ps | 20.5 ps, all 443 port registers | r14 sign-off |
-| utilization | 46% | 46.0% at floorplan, 51.0% routed | p5, r14 own `make check-physical` |
-| aspect ratio | about 1.5:1 | 267.08 x 177.93 um, 1.50 | p5 |
+| utilization | 46% | 46.0% at floorplan, 51.0% routed; 45.7% for the current netlist in the frozen core | p5, r14 own `make check-physical`, r15 |
+| aspect ratio | about 1.5:1 | core 267.14 x 177.93 um, 1.50, frozen | p5 |
 | SLVT share | at most 35% of cells | 23.7% | r14 own, `make check-physical` |
 | routing layers | signals to M7, M8/M9 supply | no router markers, no opens or shorts, nothing above M7 | r14 sign-off |
 | DRC, LVS | no errors beyond a stock block's | no marker outside the 17 rules that stock blocks break, in the 107 windows drawn; LVS clean (traced) | r14 sign-off |
@@ -69,6 +74,7 @@ typical-only abstract models.
     make views         # final database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC in build/views
     make signoff       # everything, then the whole signoff run beside the project's own scripts
     make cases         # regenerate tests/cases from the reference model
+    make frame-control-tags  # unit bench of the frame control's tag pipeline (Verilator)
 
 `flow/layer_rc.tcl` holds the wire figures that every stage uses. It is generated from a routed run's
 DEF and extracted SPEF by `python3 flow/fit_layer_rc.py DEF SPEF RUN > flow/layer_rc.tcl`.
@@ -93,29 +99,32 @@ reset simulations), KLayout (GDS and pictures), Python 3 with NumPy, GNU make.
 
 signoff/pending holds no row. What follows is known and left as it is.
 
-- The margins of r14 (and r13) are thin: the clock insertion delay is 2.8 ps under its limit (347.2 ps, at
-  `u_lb5`'s clock pin), setup 7.3 ps and VDD drop 0.02 points. Between r8 and r11 lane 1's latest
-  register moved by 4 ps from the routing alone. The tree stage builds the tree with no margin to
-  the insertion limit, and only the ECO stage's sizing of lane 1's gate and two SRAM clock buffers
-  brings it under. The tree stage should leave about 10 ps, which needs a run from the tree stage on.
-- The clock-pin slew at TT (55.0 ps against 60 ps) passes because the ECO stage splits the two leaves
-  over 58 ps at SS; without the splits r8 had 5 pins at up to 60.8 ps.
+- The current flow's netlist (r15) has not been routed or signed off. The release needs one clean
+  `make signoff` of it.
+- The margins that the specification derives (Margins, in the floorplan section) are not yet built in.
+  r14 passes by 2.8 ps of clock insertion delay (347.2 ps, at `u_lb5`'s clock pin) against a 10 ps
+  margin, 7.3 ps of setup against 10 ps, and 5.0 ps of TT clock-pin slew, which it reaches only with
+  the ECO stage's leaf splits. The tree stage builds the tree with no margin to the insertion limit;
+  only the ECO stage's sizing of lane 1's gate and two SRAM clock buffers brings it under, and its
+  own estimate of the latest clock pin (408.5 ps from placement parasitics) is far from the routed one.
+- VDD drop is 2.98% on r14, against the block's share of 2%. The three SRAMs of column A at the west
+  edge draw their VDD current from their east edge only, where the first M9 VDD strap stands, through
+  up to 16 um of M6, while VSS is fed over their middle. The power grid's M4 to M5 cuts also miss
+  the mirrored macros' VDD pin ends (165 warnings in the power-grid log). A stronger VDD feed over
+  the macros was drawn on a copy of r14's database but not measured.
 - The ECO stage cannot keep the wires of the nets that its repair leaves alone: the router broke
   their connections when it read them back (runs/routing_r6.rst). It routes every net again from the
   route stage's guides, which took 95 minutes on r8 and 57 minutes on r13. The threshold swap stage
   after it changes only cells whose SLVT twins share their footprint and pins, so it needs no routing.
-- VDD drop is 2.98% of the 3% limit on r14, with the block fed from its own M9 pins, which leaves the
-  top level almost none of the budget.
-- Mutant 20 (a tag flag of frame_control reset to one) survives. Its only effect found is one
-  green-valid pulse before any pair of the next frame reaches the green stage; no bench run can see it at
-  the ports, and no proof of that was made.
+- Mutant 20 (stage 4's tags of frame_control reset to one) still survives the sign-off's mutation
+  check, which runs the top-level bench only. Its one effect is a stray green-valid pulse that writes a
+  green-row word the frame's first row writes again, so the ports do not show it, and no proof of that
+  was made. The rule it breaks is in the specification (Pipeline), and the unit bench of
+  `make frame-control-tags`, run by CI and by `make signoff`, checks it and fails on the mutant
+  (runs/own_checks.rst).
 - The block synthesizes to about 124,000 cells against an early estimate of 48,000 placed cells,
   because the read ports and port select serve any legal pattern table (runs/trial_synthesis.rst).
-- One net name holds the checkout's path: Yosys names the result of the function call at line 170 of
-  `rtl/frame_control.v` after its source file. In r14, whose checkout stood in another folder than
-  r13's, the tree stage's detailed placement mirrored two cells otherwise, and the global route stage
-  made the layouts equal again. A checkout folder that changes the final layout was not ruled out.
-- CI takes about 50 minutes (3,136 s on 37ab639, passing): placement runs beside the bench, mutants and
-  coverage. Timing-driven global placement alone took 2,728 s at 8 threads beside two other runs, and
-  the repair and detailed placement after it 214 s, so CI cannot reach its aim of 20 minutes while it
-  places the design in timing mode.
+- CI takes about 50 minutes (3,119 s on 7d95e03, passing), against its aim of 20. Placement dominates
+  it, and within placement the timing-driven step's repair of the netlist: in r15 the global placement
+  itself took under 2 minutes and that repair most of the rest (runs/placement_r15.rst). CI cannot
+  reach 20 minutes while it places the design in timing mode with that repair.
