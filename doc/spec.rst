@@ -315,8 +315,8 @@ to the cell area.
 
 The floorplan stage fails where a netlist leaves 46% by more than half a point in this core. Half a point
 is 238 um2, or 1.6% of the standard-cell area. Synthesis changes that leave the RTL alone have moved the
-cell area by up to 1.0% (the trial netlist against the frozen one, and the netlist without source
-attributes), so a larger change comes from the RTL or the cell mapping and calls for a new floorplan
+cell area by up to 1.0% (the trial netlist against the frozen one, and a netlist whose names were
+changed during synthesis), so a larger change comes from the RTL or the cell mapping and calls for a new floorplan
 rather than a denser or emptier core. The die goal leaves no room to grow the outline.
 
 The data flow runs from west to east. The six line-buffer SRAMs stand in two columns of three on the west

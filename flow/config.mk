@@ -19,8 +19,6 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export SYNTH_CANONICALIZE_TCL = $(project_dir)/flow/synth_canonicalize.tcl
-# Source positions and paths are dropped from the netlist, so that it does not depend on the checkout.
-export SYNTH_REPEATABLE_BUILD = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Every module keeps its hierarchy, so that cells can be counted by unit and wrappers found by name.

@@ -22,11 +22,11 @@ database (runs/routing_r12.rst), and 93 of the 94 sign-off figures are equal. Th
 the sign-off step and started again on db069d0, whose only change is the Makefile, and it took every
 stage as built. The RTL is frozen at 370110f.
 
-The flow has changed since r14 in synthesis and the floorplan. Names no longer hold file paths, source
-attributes are dropped, and the outline is frozen at r14's. Without the source attributes synthesis maps
-the gradient and chroma units differently, so the netlist is 150 um2 (1.0%) smaller than r14's. That
-netlist has been placed (run r15, runs/placement_r15.rst) but not routed, so nothing built by the
-current flow is signed off yet. The figures below are r14's.
+Since r14 the flow has changed only in the floorplan stage, which now takes the outline frozen at r14's
+core instead of sizing it, and in checks. On r14's netlist the new floorplan stage places every row,
+macro, pin and tap where r14's did, but the taps are numbered otherwise, since no trial layout comes
+first, and names can break ties in later stages. No run of the current flow past the floorplan has
+been made on r14's netlist, so the figures below are r14's.
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ typical-only abstract models.
 | clock-pin slew at TT | 60 ps | 55.0 ps worst of 8,827 pins | r14 sign-off |
 | clock insertion delay / skew at SS | 350 ps / 80 ps | 347.2 ps / 61.3 ps | r14 own, `make check-clock` |
 | port skew at SS | 50 ps | 20.5 ps, all 443 port registers | r14 sign-off |
-| utilization | 46% | 46.0% at floorplan, 51.0% routed; 45.7% for the current netlist in the frozen core | p5, r14 own `make check-physical`, r15 |
+| utilization | 46% | 46.0% at floorplan, 51.0% routed | p5, r14 own `make check-physical` |
 | aspect ratio | about 1.5:1 | core 267.14 x 177.93 um, 1.50, frozen | p5 |
 | SLVT share | at most 35% of cells | 23.7% | r14 own, `make check-physical` |
 | routing layers | signals to M7, M8/M9 supply | no router markers, no opens or shorts, nothing above M7 | r14 sign-off |
@@ -97,10 +97,14 @@ reset simulations), KLayout (GDS and pictures), Python 3 with NumPy, GNU make.
 
 ## Open items
 
-signoff/pending holds no row. What follows is known and left as it is.
+signoff/pending holds one row of the project's own checks (`floorplan/names`). What follows is known and left as it is.
 
-- The current flow's netlist (r15) has not been routed or signed off. The release needs one clean
-  `make signoff` of it.
+- One net name holds the checkout's path, listed in signoff/pending as `floorplan/names`: Yosys names
+  the result of the function call at line 170 of `rtl/frame_control.v` after its source file. In r14,
+  whose checkout stood in another folder than r13's, the tree stage's detailed placement mirrored two
+  cells otherwise, and the global route stage made the layouts equal again. Cutting the path from the
+  name inside synthesis changed the cell mapping and lost 20 ps at placement (run r15,
+  runs/placement_r15.rst), so it was not kept.
 - The margins that the specification derives (Margins, in the floorplan section) are not yet built in.
   r14 passes by 2.8 ps of clock insertion delay (347.2 ps, at `u_lb5`'s clock pin) against a 10 ps
   margin, 7.3 ps of setup against 10 ps, and 5.0 ps of TT clock-pin slew, which it reaches only with
