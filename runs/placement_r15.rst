@@ -21,7 +21,9 @@ Change tried
 The synthesis hook cut every wire and cell name that held a path to the file's own name
 (``phase_add$func$frame_control.v:170$106252.$result``), and source attributes were dropped
 (``SYNTH_REPEATABLE_BUILD``). The two folders' synthesized netlists were equal byte for byte and held
-no path, and the floorplan check passed its ``names`` item.
+no path, and the floorplan check passed its ``names`` item. Placed at 8 threads in each folder, they gave
+placed DEFs equal byte for byte and equal placement logs, so with no path in a name the flow placed
+the design the same way in both folders.
 
 The netlist was not r14's, though. A third synthesis with the renaming alone, without dropping the
 source attributes, gave the same 21,415.5 um2, so the renaming changed the mapping although it touches
