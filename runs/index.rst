@@ -56,6 +56,8 @@ r14    370110f (7)  detailed (5)   -125.6       -0.21       -2.6    --        0 
 r14    370110f (7)  ECO (5)        +7.3         0.0         +9.0    0         0      24,257         as r13
 r14    370110f (7)  swap (5)       +7.3         0.0         +9.0    0         0      24,257         SIGNOFF PASS; own scripts pass
 r15    370110f (7)  placement      -24.4        -0.09       --      --        --     23,495         names cut in synthesis; reverted (19)
+r16    370110f (7)  clock tree     -13.3        -42.7       --      --        --     --             tree variants on r14's placement (20)
+r16    370110f (7)  global route   -111.0       -0.62       +0.5    --        --     --             skew 102.9 ps; not routed
 =====  ===========  =============  ===========  ==========  ======  ========  =====  =============  ===========================================
 
 (1) Area counts cells, taps and macros after repair, over cores of about 267 x 178 um. p1's database
@@ -89,6 +91,7 @@ a whole sign-off run and the project's own scripts (routing_r12.rst).
 the own scripts (routing_r14.rst). Its final database equals r13's, and its areas are read from r5,
 r8 and r13, whose stage reports it repeats.
 (19) Synthesis with file paths cut from names, which changed the mapping (placement_r15.rst).
+(20) The tree stage's best variant, V10, on r14's placed database (clock_tree_r16.rst); not adopted.
 
 The RTL is frozen at 370110f: the bench passes all ten runs, coverage of the ten runs is 100% of lines and
 branches, and no run so far calls for an RTL change: the setup miss of the routed layout goes to the
@@ -98,5 +101,5 @@ Records: ``trial_synthesis.rst`` (cell counts by unit, lane count), ``placement.
 ``routing.rst`` (r1), ``routing_r2.rst`` (r2 and its whole sign-off run), ``routing_r3.rst`` (r3 and r4,
 stopped at global route), ``routing_r5.rst`` (the clock tree's layers and r5), ``routing_r6.rst`` (r6, stopped at detailed
 routing, and the ECO stage on r5's routed database, r7), ``routing_r8.rst`` (r8 and r8b), ``routing_r9.rst`` (r9 and r10), ``routing_r11.rst`` (r11 and its whole sign-off run), ``routing_r12.rst`` (r12, and r13 and its
-whole sign-off run), ``routing_r14.rst`` (r14, the clean build), ``placement_r15.rst`` (r15, names in synthesis), ``own_checks.rst`` (the
+whole sign-off run), ``routing_r14.rst`` (r14, the clean build), ``placement_r15.rst`` (r15, names in synthesis), ``clock_tree_r16.rst`` (r16, tree variants), ``own_checks.rst`` (the
 project's own sign-off scripts).
