@@ -56,7 +56,7 @@ r14    370110f (7)  detailed (5)   -125.6       -0.21       -2.6    --        0 
 r14    370110f (7)  ECO (5)        +7.3         0.0         +9.0    0         0      24,257         as r13
 r14    370110f (7)  swap (5)       +7.3         0.0         +9.0    0         0      24,257         SIGNOFF PASS; own scripts pass
 r15    370110f (7)  placement      -24.4        -0.09       --      --        --     23,495         names cut in synthesis; reverted (19)
-r16    370110f (7)  clock tree     -13.3        -42.7       --      --        --     --             tree variants on r14's placement (20)
+r16    370110f (7)  clock tree     -13.3        -0.04       --      --        --     --             tree variants on r14's placement (20)
 r16    370110f (7)  global route   -111.0       -0.62       +0.5    --        --     --             skew 102.9 ps; not routed
 =====  ===========  =============  ===========  ==========  ======  ========  =====  =============  ===========================================
 
