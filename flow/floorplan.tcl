@@ -1,6 +1,21 @@
 source [file join [file dirname [file normalize [info script]]] stage.tcl]
 open_stage synth
 set block [ord::get_db_block]
+
+# Names without the checkout's folder. Yosys names the result of a function call after the absolute path of
+# its source file, and a name can break a tie in placement, so the layout would depend on the folder.
+# Renaming here, after synthesis, leaves Yosys's mapping as it was.
+set folder_names [list "[string map {/ \\/} $project_dir]\\/" {} "$project_dir/" {}]
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  set cut [string map $folder_names $name]
+  if {$cut ne $name} {
+    $object rename $cut
+    incr renamed
+  }
+}
+puts "names: $renamed names cut to the project's own paths"
 set dbu [$block getDbUnitsPerMicron]
 set site [[[$block getDataBase] findMaster $tap_master] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]

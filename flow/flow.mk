@@ -48,7 +48,7 @@ $(flow_build)/synth.odb: $(flow_build)/synth.inputs
 	@test -n "$(rtl_files)" || { echo "design.json lists no RTL files"; exit 1; }
 	$(orfs_make) clean_synth
 	$(orfs_make) synth > $(flow_build)/logs/synth.log 2>&1 || { tail -20 $(flow_build)/logs/synth.log; exit 1; }
-	cp $(orfs_results)/1_2_yosys.v $(flow_build)/synth.v
+	sed 's#$(flow_root)/##g' $(orfs_results)/1_2_yosys.v > $(flow_build)/synth.v
 	cp $(orfs_work)/reports/asap7/demosaic/base/synth_stat.txt $(flow_build)/reports/synth_stat.txt
 	cp $(orfs_results)/1_synth.odb $@
 
