@@ -10,9 +10,8 @@ Views
 -----
 
 ``make views`` writes them under ``build/views`` from the final database. The set below was last written
-by run r14, the build of a clean checkout, which is signed off (see the README). Its Liberty, LEF and
-SDC views are equal to those of run r13. No top level has read these
-views yet.
+by run r17, the build of a clean checkout, which is signed off (see the README). No top level has read
+these views yet.
 
 =====================  =======================================================================
 file                   contents
@@ -46,7 +45,7 @@ clock spine ends.
 
 For static IR drop the block's own analysis feeds the grid over its M9 straps. The drop limit of 3% per
 rail is shared with the levels above, whose drop adds to the block's. The specification gives the block
-2% and leaves 1% (6.3 mV) to the top level's feed of the M9 straps. On run r14 the block alone drops 2.98%
+2% and leaves 1% (6.3 mV) to the top level's feed of the M9 straps. On run r17 the block alone drops 2.98%
 on VDD, at the line-buffer SRAM ``u_lb2``, and 1.55% on VSS, so VDD does not yet keep to its share and
 leaves the top level almost none of the limit. The worst points are the three SRAMs of column A at the
 west edge. Their VDD current reaches the mesh only at their east edge, where the first M9 VDD strap
@@ -58,8 +57,8 @@ Clock
 ``clk`` is a single pin with no clock divider or mux inside. The block's tree starts at the pin: an SLVT
 trunk to the centroid of the registers, three clock gates and an ungated root there, and one tree under
 each. The top level sees the block's insertion delay as the clock latency of its timing model, and
-should balance its own clock to the block pin against it. On run r14 the models give clock-tree paths of
-246 to 344 ps at SS, 198 to 289 ps at TT and 174 to 263 ps at FF, over both edges. ``ring_clk`` is asynchronous to ``clk`` and has
+should balance its own clock to the block pin against it. On run r17 the models give clock-tree paths of
+246 to 344 ps at SS, 198 to 289 ps at TT and 173 to 263 ps at FF, over both edges. ``ring_clk`` is asynchronous to ``clk`` and has
 its own small tree.
 
 Scan

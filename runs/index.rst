@@ -58,6 +58,15 @@ r14    370110f (7)  swap (5)       +7.3         0.0         +9.0    0         0 
 r15    370110f (7)  placement      -24.4        -0.09       --      --        --     23,495         names cut in synthesis; reverted (19)
 r16    370110f (7)  clock tree     -13.3        -0.04       --      --        --     --             tree variants on r14's placement (20)
 r16    370110f (7)  global route   -111.0       -0.62       +0.5    --        --     --             skew 102.9 ps; not routed
+r17    370110f (7)  placement      -3.9         -0.005      --      --        --     23,250         clean checkout, make signoff (21)
+r17    370110f (7)  clock tree     +19.3        0.0         -40.5   --        --     23,998         as r14
+r17    370110f (7)  global route   -176.7       -1.58       +3.6    0         --     24,207         as r14
+r17    370110f (7)  detailed (5)   -125.4       --          -2.7    --        0      24,207         router killed once for memory
+r17    370110f (7)  ECO (5)        -3.3         --          +8.1    0         0      24,255         swap stage takes the last 3.3 ps
+r17    370110f (7)  swap (5)       +8.6         0.0         +8.1    0         0      24,255         SIGNOFF PASS; own scripts pass
+p6     370110f (7)  placement      -56.4        -4.26       --      --        --     27,828         no kept changes at 30% (22)
+p7     370110f (7)  placement      -3.9         -0.005      --      --        --     23,250         second folder: one cell differs (23)
+r18    370110f (7)  (grid)         --           --          --      --        --     --             VDD 1.98%, VSS 4.47%; not adopted (24)
 =====  ===========  =============  ===========  ==========  ======  ========  =====  =============  ===========================================
 
 (1) Area counts cells, taps and macros after repair, over cores of about 267 x 178 um. p1's database
@@ -92,6 +101,10 @@ the own scripts (routing_r14.rst). Its final database equals r13's, and its area
 r8 and r13, whose stage reports it repeats.
 (19) Synthesis with file paths cut from names, which changed the mapping (placement_r15.rst).
 (20) The tree stage's best variant, V10, on r14's placed database (clock_tree_r16.rst); not adopted.
+(21) A fresh clone of 7af8e2b in a new folder, one ``make signoff`` (routing_r17.rst).
+(22) The flow of 7af8e2b with ``-keep_resize_below_overflow 0`` (placement_p6.rst).
+(23) 7af8e2b placed in a second clone, compared with r17 (placement_p7.rst).
+(24) r14's final database with a changed power grid, IR drop only (power_grid_r18.rst).
 
 The RTL is frozen at 370110f: the bench passes all ten runs, coverage of the ten runs is 100% of lines and
 branches, and no run so far calls for an RTL change: the setup miss of the routed layout goes to the
@@ -101,5 +114,5 @@ Records: ``trial_synthesis.rst`` (cell counts by unit, lane count), ``placement.
 ``routing.rst`` (r1), ``routing_r2.rst`` (r2 and its whole sign-off run), ``routing_r3.rst`` (r3 and r4,
 stopped at global route), ``routing_r5.rst`` (the clock tree's layers and r5), ``routing_r6.rst`` (r6, stopped at detailed
 routing, and the ECO stage on r5's routed database, r7), ``routing_r8.rst`` (r8 and r8b), ``routing_r9.rst`` (r9 and r10), ``routing_r11.rst`` (r11 and its whole sign-off run), ``routing_r12.rst`` (r12, and r13 and its
-whole sign-off run), ``routing_r14.rst`` (r14, the clean build), ``placement_r15.rst`` (r15, names in synthesis), ``clock_tree_r16.rst`` (r16, tree variants), ``own_checks.rst`` (the
+whole sign-off run), ``routing_r14.rst`` (r14, the clean build), ``placement_r15.rst`` (r15, names in synthesis), ``clock_tree_r16.rst`` (r16, tree variants), ``routing_r17.rst`` (r17, the clean build), ``placement_p6.rst`` (p6), ``placement_p7.rst`` (p7, two folders), ``power_grid_r18.rst`` (r18, VDD feed), ``own_checks.rst`` (the
 project's own sign-off scripts).
