@@ -12,7 +12,7 @@ Ports
 ==============  =====  =====  ==========  ======  =====================================================
 port            dir    width  clock       edge    function
 ==============  =====  =====  ==========  ======  =====================================================
-clk             in     1      (clock)     SW      pixel clock, 1.0 GHz
+clk             in     1      (clock)     SW      pixel clock, 1.0 GHz, may stop or run slower
 rst_n           in     1      clk         S       datapath reset, synchronous, active low
 pix_in_valid    in     1      clk         W       a raw pair is offered
 pix_in_ready    out    1      clk         W       the block takes the offered pair at the next edge
@@ -100,14 +100,15 @@ bits     field       reset  meaning
 (1) The canonical X-Trans table of the specification. Codes are 0 red, 1 green, 2 blue; 3 is illegal.
 
 An edge with ``ring_update`` high and ``ring_shift`` low checks bits 89:3. If they are legal they become
-the held copy, ``cfg_error`` clears and ``busy`` sets; the configuration reaches the pending copy in the
-``clk`` domain within 2 ``ring_clk`` cycles plus 3 ``clk`` cycles when no transfer is in flight, and
-``busy`` clears within 6 ``ring_clk`` cycles. If they are illegal, ``cfg_error`` sets and the held and
-pending copies keep the last legal configuration. The pending copy applies from the next accepted
-``pix_in_sof``.
+the held copy, ``cfg_error`` clears and ``busy`` sets. With ``clk`` at 1.0 ns the configuration reaches
+the pending copy in the ``clk`` domain within 2 ``ring_clk`` cycles plus 3 ``clk`` cycles, or within
+4 ``ring_clk`` cycles plus 3 ``clk`` cycles if it arrives while a transfer is in flight, and bit 0 reads
+``busy`` as 0 within 6 ``ring_clk`` cycles of the last update. If they are illegal, ``cfg_error`` sets
+and the held and pending copies keep the last legal configuration. The pending copy applies from the next
+accepted ``pix_in_sof``.
 
-``line_error`` is set in the ``clk`` domain, is sticky until ``rst_n``, and is seen in the ring two or
-three ``ring_clk`` cycles after it sets.
+``line_error`` sets at the ``clk`` edge that accepts the pair, is sticky until ``rst_n``, and is seen in
+the ring two or three ``ring_clk`` cycles after it sets.
 
 Where requests meet
 -------------------
@@ -121,19 +122,29 @@ update while an earlier update is still crossing           the held copy takes t
                                                            legal update wins
 update reaching the pending copy in the cycle of an        the frame uses the old pending copy, the new one
 accepted pix_in_sof                                        applies from the next frame
+pix_in_sof after an update and before busy reads 0         the frame uses the old configuration or the
+                                                           update throughout (with updates in a row, any
+                                                           one of them)
 update while a frame is in flight                          the frame keeps its configuration to its last
                                                            output; only the next frame start applies it
 illegal update                                             cfg_error sets; nothing else changes
 update while rst_n is asserted                             crosses as usual; the next frame start after the
                                                            reset applies it
-rst_n alone                                                outputs in flight are dropped; frame copy returns
-                                                           to the reset configuration; the next frame start
-                                                           loads the pending copy, which rst_n never touches
+rst_n alone                                                pix_in_ready falls at the first edge that
+                                                           samples rst_n low; the output pair on offer then
+                                                           stays for one cycle, and a transfer at the next
+                                                           edge completes; the other outputs in flight are
+                                                           dropped; frame copy returns to the reset
+                                                           configuration; the next frame start loads the
+                                                           pending copy, which rst_n never touches
 pair offered at the first edge that samples rst_n low      accepted and dropped by the reset
 ring_rst_n alone                                           ring, held copy, status and the crossing (pending
                                                            copy included) return to reset values; the frame
                                                            in flight keeps its configuration and the next
-                                                           frame start loads the reset configuration
+                                                           frame start loads the reset configuration;
+                                                           line_error is not cleared, and bit 2 shows it
+                                                           again from the third ring_clk edge that
+                                                           samples ring_rst_n high
 ring_shift or ring_update while ring_rst_n is low          ignored
 pix_in_eol on a pair that is not the last of the width     line_error sets; the data is used by the
                                                            configured width
@@ -148,6 +159,7 @@ rgb_out_ready low at a line or frame end                   the last pairs wait i
 Reset lengths
 -------------
 
-``rst_n`` must be low for at least 2 ``clk`` cycles and ``ring_rst_n`` for at least 2 ``ring_clk``
-cycles. The first pair can be accepted at the edge after the first edge that samples ``rst_n`` high, and
-the ring takes ``ring_shift`` and ``ring_update`` from the first edge that samples ``ring_rst_n`` high.
+``rst_n`` must be low for at least 2 ``clk`` cycles. ``ring_rst_n`` must be low for at least 2
+``ring_clk`` cycles and for at least 4 ``clk`` cycles, so ``clk`` must run while it is low. The first
+pair can be accepted at the edge after the first edge that samples ``rst_n`` high, and the ring takes
+``ring_shift`` and ``ring_update`` from the first edge that samples ``ring_rst_n`` high.

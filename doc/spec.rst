@@ -116,7 +116,7 @@ The configuration is written over the serial register ring (``ring_sdi``, ``ring
 An update is checked for legality in the ring domain, before anything is stored. A legal update is
 stored in the held copy and sent to the ``clk`` domain, where it becomes the pending copy. An illegal
 update (a stripe width outside 16 to 1,024, a phase above 5 or a colour code of 3) sets the status flag
-``config_error`` and changes nothing, so the pending copy always holds the last legal configuration.
+``cfg_error`` and changes nothing, so the pending copy always holds the last legal configuration.
 
 The pending copy is copied once into the frame copy when the first pair of a frame (``pix_in_sof``) is
 accepted. Everything that depends on the configuration (line length, crop, output markers, the raw read
@@ -233,6 +233,9 @@ clk         clk, southwest corner     1.0 ns          10 ns            datapath 
 ring_clk    ring_clk, south edge      10 ns, async    10 ns            ring-domain registers
 ==========  ========================  ==============  ===============  ===============================
 
+``clk`` may stop, or run at a longer period, at any time. The block keeps its state, and a transfer
+between the clocks completes when ``clk`` runs again, so ``busy`` stays set while ``clk`` is stopped.
+
 Both resets are synchronous and active low.
 
 ``rst_n`` is sampled by a register on ``clk``. The datapath is in reset from the edge after the first edge
@@ -240,9 +243,11 @@ that samples ``rst_n`` low, to the edge after the first that samples it high. It
 2 ``clk`` cycles. It clears every valid bit, the output queue, the advance enable, the position counters,
 the frame copy (to the reset configuration), the line-buffer and green-buffer access state and
 ``line_error``. It does not touch SRAM contents, the ring domain or the ``clk`` side of the configuration
-crossing. ``pix_in_ready`` and ``rgb_out_valid`` are low while the datapath is in reset. A pair accepted
-at the first edge that samples ``rst_n`` low is dropped by the reset. The first pair can be accepted at
-the edge after the first edge that samples ``rst_n`` high.
+crossing. ``pix_in_ready`` falls at the first edge that samples ``rst_n`` low. The output pair on offer
+then stays for one cycle, and a transfer at the next edge completes. ``pix_in_ready`` and
+``rgb_out_valid`` are low while the datapath is in reset. A pair accepted at the first edge that samples
+``rst_n`` low is dropped by the reset. The first pair can be accepted at the edge after the first edge
+that samples ``rst_n`` high.
 
 ``ring_rst_n`` is a synchronous reset of the ring domain: the ring registers, held copy, status and the
 ring side of the crossing take their reset values at every ``ring_clk`` edge that samples it low, and
@@ -250,8 +255,10 @@ ring side of the crossing take their reset values at every ``ring_clk`` edge tha
 crossing (request synchronizer, acknowledge toggle and pending copy) through a two-stage synchronizer in
 the ``clk`` domain, so that both toggles restart from zero together and the pending copy returns to the
 reset configuration. ``rst_n`` never touches that state, so an update accepted while ``rst_n`` is asserted
-reaches the pending copy. Its minimum length is 2 ``ring_clk`` cycles. The datapath keeps running with its
-frame copy, and the next frame start loads the reset configuration.
+reaches the pending copy. Its minimum length is 2 ``ring_clk`` cycles and 4 ``clk`` cycles, because the
+``clk`` side needs about 3 ``clk`` cycles to clear its acknowledge toggle before the ring samples it
+after the release. The datapath keeps running with its frame copy, and the next frame start loads the
+reset configuration.
 
 The modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high, both clocks at 10 ns). Scan is
 full, with nine chains: chains 0 to 7 on ``clk`` and chain 8 on ``ring_clk``, so that no chain changes
@@ -276,8 +283,9 @@ two-stage synchronizer. A legal update that arrives while a transfer is in fligh
 and is sent when the transfer ends, so the last legal update always wins. ``line_error`` crosses into the
 ring domain by its own synchronizer.
 
-When no transfer is in flight, an accepted update reaches the pending copy within 2 ``ring_clk`` cycles
-plus 3 ``clk`` cycles, and ``busy`` clears within 6 ``ring_clk`` cycles of the update.
+With ``clk`` at 1.0 ns, an accepted update reaches the pending copy within 2 ``ring_clk`` cycles plus
+3 ``clk`` cycles, or within 4 ``ring_clk`` cycles plus 3 ``clk`` cycles if it arrives while a transfer is
+in flight. Bit 0 of the ring reads ``busy`` as 0 within 6 ``ring_clk`` cycles of the last update.
 
 Units
 -----
@@ -360,7 +368,7 @@ north from the pin and then east to that centroid. The wires are three times the
 than twice, because ASAP7 forbids an M6 or M7 width that is an even multiple of the minimum. The two
 lane gates and the pipeline gate stand at the trunk's end, beside a root buffer that drives the ungated registers, so that each of the four trees starts one cell
 after the trunk. The tree builder then builds each tree from SLVT buffers, in clusters of up to 30 sinks
-within 60 um. A gate whose tree arrives earlier than the latest tree by a buffer delay or more gets delay
+within 30 um. A gate whose tree arrives earlier than the latest tree by a buffer delay or more gets delay
 buffers ahead of it. The SRAM clock pins are disconnected while the trees are built, so that the tree
 builder does not put them on a macro tree of their own. Each then gets a leaf buffer of its own beside
 the pin, fed from the net that feeds the nearest leaf buffer of the ungated tree.
