@@ -233,9 +233,9 @@ clk         clk, southwest corner     1.0 ns          10 ns            datapath 
 ring_clk    ring_clk, south edge      10 ns, async    10 ns            ring-domain registers
 ==========  ========================  ==============  ===============  ===============================
 
-``clk`` may stop, or run at a longer period, except while ``ring_rst_n`` is low. The block keeps its
-state. An update that has not reached the pending copy when ``clk`` stops reaches it when ``clk`` runs
-again, and ``busy`` stays set until then.
+``clk`` may run at a longer period, and may stop except while ``ring_rst_n`` is low. The block keeps
+its state. An update that has not reached the pending copy when ``clk`` stops reaches it when ``clk``
+runs again, and ``busy`` stays set until then.
 
 Both resets are synchronous and active low.
 
